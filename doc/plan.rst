@@ -1,0 +1,347 @@
+Inshore-LSQ plan
+================
+
+Inshore-LSQ is the load-store ordering unit of one out-of-order RISC-V core. It forwards store data to younger loads,
+catches loads that performed too early, drains committed stores to the L1 in program order and applies the RVWMO
+fences and acquire and release annotations. Loads read the L1 in parallel, and the LSQ answers each of them with a hit
+and forwarded data, a miss (use the L1's data) or a replay. The ports and their rules are in the interface
+specification (doc/interface.rst). This page is the specification of how the block does it, with its floorplan,
+clocking and budgets.
+
+The design is one top level, ``lsq_top``, around eight hardened copies of ``lsq_bank``. A bank owns every 64-byte line
+whose ``addr[8:6]`` equals its number, so a line, its snoops and its stores all meet in one bank, and the top needs no
+cross-bank address compare. The banks stand in two rows of four with the top's logic in a horizontal spine between
+them.
+
+The plan follows the Inshore-LSQ architecture. Where it refines it, the change and its reason are stated below and
+entered in doc/design_review.rst.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - ``LQ_ENTRIES``
+     - 32
+     - the first synthesis sets it (16 to 32) to come nearest 31,000 cells a bank
+   * - ``SQ_ENTRIES``
+     - 24
+     - three quarters of the load queue
+   * - Store-data macros
+     - 2 per bank, 32 x 46
+     - 80-bit words (64 data, 8 byte enables, 8 parity) in two words of 46
+   * - Load-payload macro
+     - 1 per bank, 32 x 46
+     - ROB ID (9), destination (7), PC hash (28), parity (2)
+   * - Commit-order queue
+     - 256 positions
+     - 8 x 24 committed stores at most, rounded up to 8 lanes of 32
+   * - Drain tags
+     - 16
+     - the requirements' outstanding drains
+   * - Ordering barriers
+     - 8
+     - a record takes one or two
+
+Pipeline
+--------
+
+A load presented in cycle t gets its result presented in cycle t+7. Each stage ends in a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Place
+     - Work
+   * - 1
+     - t
+     - top, port edge
+     - port register, capture only
+   * - 2
+     - t+1
+     - top and spine
+     - bank decode, same-bank arbitration, barrier hold, squash and reset kill; the request crosses the spine to the
+       bank's input register
+   * - 3
+     - t+2
+     - bank
+     - forwarding search, store search, snoop match, load-load check, allocation, store-data write
+   * - 4
+     - t+3
+     - bank
+     - encoded select drives the store-data read address (and the payload read address for a flush); the macro
+       registers it
+   * - 5
+     - t+4
+     - bank
+     - macro data, parity check, byte select, outcome; bank output register
+   * - 6
+     - t+5
+     - spine
+     - AND-OR return of eight bank results onto two result buses; flush arbitration; West-end register
+   * - 7
+     - t+6
+     - top, West edge
+     - result and flush port registers, presented in t+7
+
+The plan's stage 1 put bank decode and arbitration in front of the port register. We moved them behind it into stage 2,
+so every input port goes straight into a register and the port budgets keep all their slack. Stage 2 then carries both
+the arbitration and the spine crossing, which it can afford because the arbitration is a 3-bit bank compare and a
+precomputed ROB-distance compare.
+
+A load that the top replays in stage 2 (the younger of a same-bank pair, or one held by an ordering barrier) never
+reaches a bank. It travels down a shadow pipeline in the top with its ROB ID and is merged into the return in stage 6,
+so every load keeps the fixed seven-cycle latency.
+
+The retire pointer and the ROB's squash pass through the same two register stages as the requests, so a bank sees them
+in the order presented.
+
+Stage 3 in a bank
+~~~~~~~~~~~~~~~~~
+
+The forwarding search is the tightest path. Every store entry compares its 42-bit tag with the load's and its byte mask
+with the load's mask. The older mask comes from each entry's ROB distance, which is recomputed and registered every
+cycle, so stage 3 only compares registered values. Candidates are ``match & older & valid``, and the youngest candidate
+is the one whose age-matrix row shows no younger candidate, an AND-OR over 24 inputs. The one-hot select is encoded only
+in stage 4.
+
+A load hits when the youngest candidate covers every byte, holds its data, is a plain store, is not marked lost and
+gets the read port. It misses when there is no candidate. Every other case replays, as doc/interface.rst lists.
+
+The store search compares the store with every younger load entry. Entries still in stages 4 and 5 (in flight) replay,
+and performed ones are violation candidates. The snoop compares the 39-bit line tag with every load entry, with the
+load in stage 3, and with every store entry that has been sent to the L1 and not acknowledged. The load-load check
+compares a load with every younger performed load entry whose line was snooped, counting the snoop of the same cycle.
+
+Queues and age
+~~~~~~~~~~~~~~
+
+Loads and stores arrive in execution order, not program order. Each queue therefore writes its age matrix at
+allocation from ROB distances, and a committed store is older than every uncommitted operation. A committed store's
+slot may already be reused, so its ROB ID is never compared again. Each queue keeps its last free entry for the
+operation at the ROB head, so the head always makes progress.
+
+A bank sends at most one flush request a cycle: the oldest of its violation and load-load candidates (by the load age
+matrix), or a store that found the store queue full if that store is older. The PC hash is read from the payload macro
+in stage 4. The top presents the oldest of the eight banks' requests, seven cycles after the transfer that caused it.
+
+Commit, drain and ordering
+--------------------------
+
+Commit report
+~~~~~~~~~~~~~
+
+Each bank holds the retire pointer ``ptr`` and its value one cycle before, ``prev``. The pointer moves ``step = ptr -
+prev`` slots, at most 8. In that cycle a bank marks committed every store in slots ``prev`` to ``ptr - 1``, frees the
+loads there, and reports a 9-bit mask in which bit k names its store in slot ``prev + k``. An SC or AMO in slot ``ptr``
+is reported at bit ``step`` once, when the pointer reaches it, but only while ``step`` is below 8. The pointer waits on
+an atomic until the L1 answers, so an atomic held back this way is reported the next cycle, and at most 8 bank numbers
+are ever pushed in one cycle.
+
+Commit-order queue
+~~~~~~~~~~~~~~~~~~
+
+The drain sequencer pushes the bank numbers of the reported slots into the commit-order queue in slot order, up to 8 a
+cycle. The queue is 8 lanes of 32 positions, each lane written at most once a cycle, and each push gets its position as
+a sequence number. A drain is issued from the head to its bank with one of 16 tags and one of 8 reorder slots. The
+bank reads its oldest committed store that is not yet issued, which is the right one because a bank commits its
+stores in age order. The read port of the store-data macros gives forwarding priority, and a drain request that has
+waited four cycles takes it. Responses can therefore come back from different banks out of order, and the reorder
+slots put them back in order. The oldest response goes out on ``drn_`` once no sent, unacknowledged drain has the same
+line. The acknowledgement frees the tag and tells the bank to free the entry.
+
+Barriers
+~~~~~~~~
+
+The fence tracker turns each ordering record into one or two barriers and keeps them in program order. A barrier has a
+position (just before or just after slot r), a predecessor set P and a successor set S.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Barriers
+   * - fence (P, S)
+     - after r, P, S
+   * - acquire
+     - after r, RW, RW
+   * - release
+     - before r, RW, RW; after r, W, R
+   * - acquire and release
+     - before r, RW, RW; after r, RW, RW
+
+A barrier before r is pushed when the pointer reaches r, and one after r when the pointer passes r. At the push it
+takes the commit-order queue's next sequence number, b, so it stands between the stores of its program order. Only the
+oldest barrier can complete, once it is pushed, the queue's head has reached b and, if P holds W, no drain is
+outstanding. Until then no drain at or after b is issued, and if S holds R every load after the barrier's position
+replays in stage 2.
+
+Using barriers in the commit-order queue gives every ordering rule one mechanism.
+
+* A fence completes when all older operations have retired and, with W in P, all older stores are acknowledged.
+* A release waits for every older access, and the barrier after it keeps younger loads, acquires among them, waiting
+  for its acknowledgement.
+* An acquire on an AMO or SC holds younger loads and drains until the AMO is acknowledged, since its barrier is pushed
+  only when the ROB retires the AMO after the L1 answers.
+* Every drain waits behind every unfinished barrier, so an AMO, which is both a read and a write, is ordered by a fence
+  whatever its successor set.
+* A release on an LR holds the LR itself until the pointer reaches it and every older store is acknowledged.
+
+The barriers hold more than RVWMO needs: a release store holds every younger load until it is acknowledged, not only
+acquires. We accept the lost performance for one simple rule.
+
+Squash
+------
+
+A squash in cycle s kills every uncommitted operation from the squashed slot on, in every queue and pipeline stage,
+including the request presented in cycle s. Results and flushes that would be presented in s+2 or later come out with
+valid low. A committed store and an atomic already pushed to the commit-order queue are never killed. The top kills
+requests in stage 2 and results in stages 6 and 7 (twice, with the squash delayed by a cycle, because the banks see it
+one cycle later). The banks kill entries and stages 3 to 5.
+
+Resets
+------
+
+``core_rst_n`` goes through a first reset register in the top and a second in each bank. Each ready output is a
+register of its own, loaded with ``core_rst_n & first & second``, so every ready falls with the first reset register and
+rises only after the banks have left reset. Stage 2 kills every request while the first reset register is low, which
+discards a transfer made in the cycle in which the reset was first sampled low.
+
+The ring node's two handshake crossings run continuously, each sending its whole word again as soon as the previous one
+is acknowledged. After a reset of either domain the crossings start again from their reset state, so the control word
+reaches the core side and the status reaches the ring side within a few ring cycles, without a separate resend
+mechanism.
+
+Memories
+--------
+
+Each bank holds three ``fakeregfile_32x46`` two-port macros behind the wrapper ``lsq_sram_32x46``: ``u_store_data_lo``,
+``u_store_data_hi`` and ``u_load_payload``, 24 in the design. The memory release withdrew the 64x64 two-port shape that
+store data was planned on, so store data were rebanked on two 32x46 macros at the same latency (doc/rebank.rst). The
+project's macro-set script writes the release's views from the installed kit, without the withdrawn shape, into the
+build folder, and the flow reads macros only from there.
+
+The macro has a typical view only (0.7 V, 25 C): 218 ps from clock to data, 50 ps setup and hold. It is timed with a
+10% derate at every corner, and every figure that rests on it is an estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+     - Drives
+   * - ``core_clk``
+     - 869 ps
+     - func
+     - everything but the ring node
+   * - ``ring_clk``
+     - 5.0 ns, asynchronous
+     - func
+     - the ring node
+   * - ``core_clk``
+     - 10 ns
+     - shift
+     - every flop; ``test_mode`` selects ``core_clk`` for the ring node
+
+Setup uncertainty is 3% of the period (26 ps), hold uncertainty 8 ps. Crossings between the clocks go through
+``lsq_sync`` and are bounded by a maximum delay of one core period. Clock gates (``lsq_clock_gate``, the kit's ICG with
+its test enable on ``scan_en``) sit on queue entries and wide stage registers.
+
+Timing budget
+-------------
+
+At the slow corner an LVT scan flop takes about 80 ps from clock to Q and 31 ps of setup with the scan mux. A stage
+then has (869 - 26 - 80 - 31) / 1.05, about 697 ps, less about 25 ps of clock OCV, so 670 ps of logic and wire.
+
+Stage 2 and stage 6 cross the spine, up to 370 um from the West end to the far bank. We split each of these stages
+between the levels at the bank pins, which gives the bank its port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank port group
+     - Budget outside the bank
+     - Left inside
+   * - inputs (stage 2 from the top)
+     - 560 ps from the clock edge to the pin
+     - 869 - 560 - 26 = 283 ps to the input register, about 170 ps of wire after setup and OCV
+   * - outputs (stages 5 and 6)
+     - 560 ps from the pin to the top's register
+     - 283 ps from the clock edge to the pin, about 170 ps of wire after clock to Q and OCV
+
+Stage 5 starts about 240 ps late because of the derated macro, so the bank's output register takes the result of a
+short byte select and parity tree.
+
+Floorplan
+---------
+
+A bank is sized from its scan netlist plus 15% for repair and hold buffers, at 60% utilization. The first estimate of
+about 5,500 um2 of cells and macros gives about 96 x 96 um; synthesis replaces it (runs/). Two rows of four banks with
+12 um channels and a 44 um spine give a die of about 420 x 236 um.
+
+The upper row is mirrored (MX), so every bank's pins and clock pin lie on the edge facing the spine. In a bank the
+three macros stand in a column against the east edge, starting at the spine corner, with their M4 pins facing west
+into the store queue, and the load queue fills the west side. West and East ports sit at the spine's ends on M4 and
+M6. North and South pins sit on M7 over the middle of the die.
+
+The spine height comes from its worst cut: about 400 broadcast request bits, 160 return bits, 130 drain bits, 100 bits
+of commit and status reports and 100 others, near 900 signals. M4 and M6 at 60% of their tracks and a third of M2 carry
+about 30 signals per um, so 30 um are needed for wires. The top's 22,000 cells, about 2,900 um2, need 12 to 14 um of
+rows at 60% density, so the spine is 44 um.
+
+Banks route on M1 to M6. A third of the M6 tracks over every bank is kept free for the L1 buses that cross the array,
+as routing blockages in bands that the bank's LEF leaves open. The top routes to M7, and only M7 crosses the banks, so
+the top's long horizontal wires stay in the spine. M8 and M9 carry power.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the North edge and runs down the middle channel on M7 to the spine's centre, then
+as a balanced trunk along the spine to four taps, one for each bank column. Each tap feeds the clock pins of its two
+banks and the spine registers near it. The top's tree reaches the bank pins earlier than the spine registers by the
+banks' own insertion delay, which their timing views give, so that registers on both sides of every top-to-bank path
+see the same mean arrival. ``ring_clk`` enters at the middle of the South edge and feeds only the ring node.
+
+Power
+-----
+
+A bank has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. M5 straps cross the macros to join their M4
+supply pins. The top adds M7 straps down to the bank pins and an M8 and M9 mesh, fed at bump pads 50 um apart on each
+rail, with feed points along the straps under each pad. The 3% static drop is shared, 1% in a bank and 2% in the top,
+because the drops of the two levels add. Each SRAM counts 1.5 mW, and the three macros of a bank stand in one bump cell,
+so that corner is checked by itself.
+
+Test
+----
+
+Scan is full and mux-D. Each bank has 8 chains and the top 4, each level's chains within 10% of each other in length.
+The banks' 64 chains go to the top's ``scan_in[67:4]`` and ``scan_out[67:4]``. Flops are swapped to scan flops after the
+floorplan and stitched by location after a first global placement. No chain ends on a synchronizer's first stage.
+
+Sign-off levels
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration
+     - Bench
+   * - ``lsq_bank``
+     - signoff/lsq_bank.toml, designs/lsq_bank.json
+     - the top's bench, with the bank tested where it stands
+   * - ``lsq_top``
+     - signoff/lsq_top.toml, design.json
+     - the top's bench
+
+Both levels have the modes ``func`` and ``shift``.
