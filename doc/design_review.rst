@@ -1,0 +1,152 @@
+Inshore-LSQ design review
+=========================
+
+The plan was reviewed against the requirements before design work started, by readers who had no part in it and who
+worked concrete cases through it. A second reading of the plan added C1 to C4. Each row gives the failing case, its
+severity, the fix now in the specification (doc/plan.rst, doc/interface.rst) and the test or run that covers it. Bench
+runs are named by their plusargs (``test=fences``), directed inputs by their file in tests/cases/. The status column
+says whether the cover has been run and passed; "open" means it has not yet been run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Nothing told the ROB when a store was done: a violating store's flush came after the load retired, and a store
+       dropped for a full queue was lost.
+     - serious
+     - The ROB retires a store no earlier than 8 cycles after ``st_`` and after ``sd_``. Every flush a store causes is
+       presented 7 cycles after ``st_``. ``flush_cause`` tells a violation from a full queue.
+     - ``test=violation``; tests/cases/store_flush_before_retire.case
+   * - R2
+     - A snoop and a younger load meeting in stage 3 of one bank missed each other, so the load kept a stale value.
+     - serious
+     - The snoop compares the stage-3 load, which replays, and the load-load check counts the stage-3 snoop.
+     - pipeline model; ``test=snoops``; tests/cases/snoop_meets_load_in_stage3.case
+   * - R3
+     - A fence completed before its older stores reached the commit-order queue, and a retired fence's ROB ID was
+       compared with new loads.
+     - serious
+     - Fences are barriers in the commit-order queue, pushed in slot order with the stores. A pushed barrier holds every
+       load, with no ROB ID compare.
+     - message model; ``test=fences``; tests/cases/store_buffering_fence.case
+   * - R4
+     - A fence with R in its predecessor set ignored an older AMO, and an ROB that waits for an AMO's value deadlocked.
+     - serious
+     - Atomics drain when the retire pointer reaches them, after every older store. The ROB retires them after the L1
+       answers.
+     - message model; ``test=atomics``; tests/cases/amo_then_fence_slow_ack.case
+   * - R5
+     - Acquires and releases were known only from the queues, so an ``amoor.aq`` with a late address did not hold a younger
+       load, and an ``lr.aq`` passed an older ``sc.rl``.
+     - serious
+     - The ROB presents every fence and annotation on ``fence_``, in program order, at least one cycle before any younger
+       operation. A release adds a barrier after its operation that holds younger loads until the acknowledgement.
+     - ``test=fences``; tests/cases/acquire_after_release.case
+   * - R6
+     - A silently evicted line sent no snoop, so a later remote write was missed.
+     - minor
+     - The L1 sends a snoop for every line that leaves it (interface contract).
+     - doc/interface.rst, Contracts; the bench's L1 model
+   * - R7
+     - A squash and a request in the same cycle were undefined: a wrong-path store was allocated after the clear and
+       drained.
+     - serious
+     - A squash kills every request it covers, including one presented in its cycle, and results not yet presented.
+     - ``test=squash``; tests/cases/squash_meets_store.case
+   * - R8
+     - After a core reset alone, a late ack of an old drain freed a new drain with the same tag, and ``ack_`` accepted
+       transfers in reset.
+     - serious
+     - The L1 is reset with the core. ``ack_ready`` is low in reset.
+     - ``test=core_reset``
+   * - R9
+     - A parity error in store data ended as silent corruption: forwarding replayed for ever and the drain sent the bad
+       byte.
+     - serious
+     - Parity is checked on the drain read as well, the drain carries ``drn_poison``, and a sticky error is readable on
+       the ring.
+     - ``test=parity``
+   * - R10
+     - Readies stayed high for a cycle or two after the reset pin fell.
+     - minor
+     - Each ready is a register loaded from the reset pin and both reset registers. A transfer in the first reset cycle
+       is discarded.
+     - ``test=core_reset``
+   * - R11
+     - After a ring reset alone, the ring registers and the core's copy disagreed.
+     - minor
+     - The crossings run continuously, so both words are sent again after either reset.
+     - ``test=ring_reset``
+   * - R12
+     - The top's cells did not fit a 6 um spine.
+     - serious
+     - The spine is 44 um: 30 um of wires and 14 um of rows.
+     - top placement and its utilization (runs/)
+   * - R13
+     - The stage budget used a typical clock-to-Q.
+     - serious
+     - LVT flops and clock buffers, 670 ps a stage; stage 3 judged at the first synthesis.
+     - first synthesis and placed timing of the bank (runs/)
+   * - R14
+     - One feed point a bump read about 2.7% drop, and a bank's three SRAMs share one bump cell.
+     - serious (estimate)
+     - Feed points along the straps under each pad, and that corner checked by itself.
+     - sign-off IR at the top (not yet run)
+   * - R15
+     - West and South pins did not fit one layer in their windows.
+     - minor
+     - West and East on M4 and M6, North and South on M7 over the banks.
+     - the floorplan check of pin sides and layers
+   * - R16
+     - The bank was sized before repair, hold and scan buffers.
+     - minor
+     - The bank is sized from the scan netlist plus 15%.
+     - bank placement and its utilization (runs/)
+   * - R17
+     - The sizing rule could pick more than 32 load entries, which needs a fourth macro.
+     - minor
+     - ``LQ_ENTRIES`` stays within 16 to 32.
+     - the first synthesis record (runs/)
+   * - C1
+     - Store S has drained but is not acknowledged; a snoop takes its line; a younger load Y then forwards the old value
+       from S, and an older load O, issued after the acknowledgement, reads the new value from the L1. The core reads
+       the new value and then the old one.
+     - serious
+     - The snoop also searches the store queue. A drained, unacknowledged store on the snooped line is marked lost,
+       never forwards again, and loads that overlap it replay until it is freed.
+     - message model; ``test=snoops``; tests/cases/snoop_hits_drained_store.case
+   * - C2
+     - An AMO drained at the ROB head is squashed by an interrupt before the L1 answers. It runs twice, and the late
+       acknowledgement frees a newer entry.
+     - serious
+     - Interface contract: once an atomic has made its ``st_`` transfer and the retire pointer has reached it, the ROB
+       does not squash it until the L1 answers. The block never kills an atomic that is already in the commit-order
+       queue.
+     - ``test=atomics``; tests/cases/squash_after_amo_drain.case
+   * - C3
+     - ``sw x; fence w,r; amoadd y`` on two cores: the AMO drained past the incomplete fence because only loads were held
+       for R in the successor set, and both AMOs read 0.
+     - serious
+     - Every drain waits behind every unfinished barrier, so an AMO counts as both a read and a write.
+     - message model; ``test=fences``; tests/cases/amo_behind_fence_wr.case
+   * - C4
+     - ``sw x; lr.aqrl y`` on two cores: the LR ignored its release and performed while the older store was still
+       queued, so both LRs read 0.
+     - serious
+     - The release record of an LR becomes a barrier before it that holds the LR itself until the pointer reaches it and
+       every older store is acknowledged.
+     - message model; ``test=fences``; tests/cases/lr_release_waits.case
+   * - D1
+     - Stage 1 of the plan put bank decode and same-bank arbitration in front of the port register, inside the
+       390 ps input budget.
+     - minor
+     - The port register captures only; decode and arbitration move to stage 2 with the spine crossing.
+     - placed timing of the top (runs/)
+
+None of the covers above has been run yet on the full design; runs/ and the README record each run as it is made.

@@ -1,0 +1,33 @@
+# lsq_top: scan shift at 100 MHz (times in ps, loads in fF)
+
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 300 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Shift mode: scan enable high, and the test clock mux gives the ring node core_clk.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# tester budget: a fifth of the shift period
+set core [at_mean_arrival core_clk]
+set shift_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni {core_clk ring_clk}} {
+        lappend shift_inputs $port
+    }
+}
+set_input_delay {*}$core -max 2000 $shift_inputs
+set_input_delay {*}$core -min 0 $shift_inputs
+set_output_delay {*}$core -max 2000 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]
