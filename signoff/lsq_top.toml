@@ -1,0 +1,35 @@
+# lsq_top: spine logic and eight lsq_bank partitions
+include = "signoff/lsq_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/lsq_top/synth/lsq_top.v"
+def = "build/lsq_top/final/lsq_top.def"
+gds = "build/lsq_top/final/lsq_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lsq_top.sdc", "flow/constraints/lsq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lsq_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "build/macros/lef/fakeregfile_32x46.lef"
+lib = "build/macros/lib/fakeregfile_32x46_0.7v_25c.lib"
+model = ["build/macros/verilog/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "lsq_bank"
+lef = "build/lsq_bank/views/lsq_bank.lef"
+gds = "build/lsq_bank/final/lsq_bank.gds"
+lib = { slow = "build/lsq_bank/views/lsq_bank_slow.lib", fast = "build/lsq_bank/views/lsq_bank_fast.lib", typical = "build/lsq_bank/views/lsq_bank_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
