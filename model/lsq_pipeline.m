@@ -60,6 +60,8 @@ type
   -- bank input register: everything presented in one cycle
   Input: record
     ld: OpChoice;
+    ld_value: Source;       -- L1 data, sampled when the load is presented
+    ld_held: boolean;       -- barrier check at the top, same cycle
     st: OpChoice;
     sd: OpChoice;
     snoop: boolean;
@@ -257,7 +259,8 @@ end;
 
 procedure clear_input();
 begin
-  input.ld := NONE; input.st := NONE; input.sd := NONE;
+  input.ld := NONE; undefine input.ld_value; undefine input.ld_held;
+  input.st := NONE; input.sd := NONE;
   input.snoop := false; undefine input.snoop_addr;
   input.squash := false; undefine input.squash_id;
 end;
@@ -426,10 +429,6 @@ begin
   snooped_now := input.snoop;
   if input.snoop then
     a := input.snoop_addr;
-    memory[a] := OPS + remote_pc;
-    co_count[a] := co_count[a] + 1;
-    co_position[OPS + remote_pc] := co_count[a];
-    remote_pc := remote_pc + 1;
     snoop_pending := false;
     for x: LqIndex do
       if lq[x].valid then
@@ -477,7 +476,7 @@ begin
   if ld_valid then
     i := input.ld;
     a := program[i].addr;
-    ld_replay := load_held(i);
+    ld_replay := input.ld_held;
     if snooped_now then if input.snoop_addr = a then ld_replay := true; end; end;
     if st_valid then if st_op < i & program[st_op].addr = a then ld_replay := true; end; end;
 
@@ -500,7 +499,7 @@ begin
         ld_replay := true;
       end;
     else
-      value := memory[a];
+      value := input.ld_value;
     end;
 
     -- load-load check, counting the snoop in this cycle
@@ -778,6 +777,8 @@ begin
   input.ptr := rob_ptr;
   if ld != NONE then
     input.ld := ld;
+    input.ld_value := memory[program[ld].addr];
+    input.ld_held := load_held(ld);
     state[ld] := O_SENT;
   end;
   if mem != NONE then
@@ -834,8 +835,13 @@ begin
   end;
   if remote_go then
     if remote[remote_pc].kind = K_ST then
+      a := remote[remote_pc].addr;
+      memory[a] := OPS + remote_pc;
+      co_count[a] := co_count[a] + 1;
+      co_position[OPS + remote_pc] := co_count[a];
+      remote_pc := remote_pc + 1;
       input.snoop := true;
-      input.snoop_addr := remote[remote_pc].addr;
+      input.snoop_addr := a;
       snoop_pending := true;
     else
       remote_value[remote_pc] := memory[remote[remote_pc].addr];
