@@ -307,8 +307,9 @@ transfer.
 
 A committed store is drained on ``drn_`` in program order with a fresh tag. The L1 answers each drain on ``ack_`` with
 its tag once coherence completes, in any order. Up to 16 drains are outstanding. A store does not drain while an older
-drain to the same line is unacknowledged. An SC or AMO drains as soon as the retire pointer reaches it (all older stores
-ahead of it), and the L1 returns its value or status to the core, not through this block.
+drain to the same line is unacknowledged. An SC or AMO drains as soon as the retire pointer has reached it and its
+data have arrived (all older stores ahead of it), and the L1 returns its value or status to the core, not through this
+block.
 
 Ordering records
 ----------------
@@ -405,7 +406,10 @@ The block relies on these rules. A bench or a model that breaks them is outside 
   retire pointer has reached it, the ROB does not squash it until the L1 answers.
 * A squash never names a slot that the retire pointer has passed. The execute unit presents no squashed operation after
   the squash cycle.
-* Each ordering record is presented in program order, at least one cycle before any younger memory operation.
+* Each ordering record is presented in program order, at least one cycle before the operation that it annotates and
+  before any younger memory operation.
+* The L1 reads a load's data no earlier than the cycle after the load's transfer, and presents the snoop of a line no
+  earlier than the cycle in which the line leaves it.
 * ``sd_be`` equals the store's byte mask, and ``sd_`` follows ``st_`` by at least one cycle.
 * The L1 sends a snoop for every line that leaves it, by invalidation or by eviction.
 * The L1 is reset with the core, so no acknowledgement of a drain made before a core reset arrives after it. It

@@ -140,7 +140,8 @@ Commit report
 Each bank holds the retire pointer ``ptr`` and its value one cycle before, ``prev``. The pointer moves ``step = ptr -
 prev`` slots, at most 8. In that cycle a bank marks committed every store in slots ``prev`` to ``ptr - 1``, frees the
 loads there, and reports a 9-bit mask in which bit k names its store in slot ``prev + k``. An SC or AMO in slot ``ptr``
-is reported at bit ``step`` once, when the pointer reaches it, but only while ``step`` is below 8. The pointer waits on
+is reported at bit ``step`` once, when the pointer has reached it and its data have arrived, but only while ``step``
+is below 8. The pointer waits on
 an atomic until the L1 answers, so an atomic held back this way is reported the next cycle, and at most 8 bank numbers
 are ever pushed in one cycle.
 
