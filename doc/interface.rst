@@ -401,7 +401,9 @@ Contracts on the neighbours
 The block relies on these rules. A bench or a model that breaks them is outside the specification.
 
 * The ROB retires a store no earlier than 8 cycles after its ``st_`` transfer, and only after its ``sd_`` transfer.
-* The retire pointer moves by at most 8 slots a cycle, and never waits on a load whose result it has not seen.
+* The retire pointer moves by at most 8 slots a cycle. It passes a load only after a result of it that was neither a
+  replay nor killed.
+* No request, store data or record names a slot that the retire pointer passes in the same cycle.
 * The ROB retires an AMO or SC only after the L1 has answered it. Once an atomic's ``st_`` transfer has happened and the
   retire pointer has reached it, the ROB does not squash it until the L1 answers.
 * A squash never names a slot that the retire pointer has passed. The execute unit presents no squashed operation after
