@@ -138,6 +138,10 @@ if {$shapes eq {}} {
     exit 1
 }
 
+# Written to a folder of its own and moved into place at the end, so that a
+# reader never sees a part of the set.
+set final $out
+set out $final.[pid]
 file delete -force $out
 foreach shape $shapes {
     set lef_text [read_file $kit/lef/$shape.lef]
@@ -172,4 +176,6 @@ foreach shape $shapes {
 }
 
 write_file $out/manifest.txt "[join $manifest \n]\n"
-puts "macro_set: [llength $shapes] shapes in $out ([join $shapes {, }])"
+file delete -force $final
+file rename $out $final
+puts "macro_set: [llength $shapes] shapes in $final ([join $shapes {, }])"
