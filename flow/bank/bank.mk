@@ -1,0 +1,95 @@
+# lsq_bank: synthesis, floorplan and placement, each stage saved under $(BANK_DIR)
+#
+#   make bank-synth | bank-floorplan | bank-place | bank-picture
+#   make bank-synth BANK_LQ_ENTRIES=24 BANK_DIR=build/lsq_bank/lq24
+
+ifndef PNR_TOOL
+include tools/tools.mk
+endif
+ifndef TECH_LEF
+include flow/common/asap7.mk
+endif
+ifndef content_sum
+include flow/common/stages.mk
+endif
+ifndef MACRO_SET_SCRIPT
+include flow/common/macros.mk
+endif
+
+BANK_DIR        ?= build/lsq_bank
+BANK_LQ_ENTRIES ?= 32
+BANK_SDC        ?= flow/constraints/lsq_bank.sdc
+BANK_LAYOUT_SDC ?= flow/bank/scan_enable.sdc
+BANK_DESIGN     ?= designs/lsq_bank.json
+BANK_RTL        ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN))
+
+BANK_SYNTH_DIR := $(BANK_DIR)/synth
+BANK_NETLIST   := $(BANK_SYNTH_DIR)/lsq_bank.v
+BANK_FLOW      := flow/bank/settings.tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan.tcl $(BANK_LAYOUT_SDC)
+
+# environment of every layout stage
+bank_layout_env = FLOW_DIR=flow DESIGN=lsq_bank NETLIST=$(BANK_NETLIST) SDC_FILE=$(BANK_SDC) LAYOUT_SDC=$(BANK_LAYOUT_SDC) \
+    TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+    SLOW_LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+    SCAN_FLOP_MAP="$(SCAN_FLOP_MAP)" PLACE_SITE=$(PLACE_SITE) TAP_CELL_NAME=$(TAP_CELL_NAME) \
+    MAKE_TRACKS=$(MAKE_TRACKS) SET_RC_TCL=$(SET_RC_TCL) REPORT_DIR=$(BANK_DIR)/reports
+
+# synthesis
+$(BANK_SYNTH_DIR)/inputs.sum: $(MACRO_DIR)/manifest.txt FORCE
+	$(call content_sum,$(BANK_RTL) $(BANK_SDC) $(MACRO_LIBS) tools/synth.tcl, \
+	    LQ_ENTRIES=$(BANK_LQ_ENTRIES) $(SLOW_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
+
+$(BANK_NETLIST): $(BANK_SYNTH_DIR)/inputs.sum
+	mkdir -p $(BANK_SYNTH_DIR)
+	SYNTH_TOP=lsq_bank SYNTH_OUT=$(BANK_SYNTH_DIR) SYNTH_RTL="$(BANK_RTL)" \
+	SYNTH_PARAMS=LQ_ENTRIES=$(BANK_LQ_ENTRIES) SYNTH_SDC=$(BANK_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	SYNTH_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) \
+	    $(call synthesize,$(BANK_SYNTH_DIR)) || { tail -20 $(BANK_SYNTH_DIR)/synth.log; exit 1; }
+	tclsh flow/common/cell_counts.tcl $@ > $(BANK_SYNTH_DIR)/counts.txt
+	tclsh flow/macros/check_shapes.tcl $@
+	cat $(BANK_SYNTH_DIR)/counts.txt
+
+# floorplan: die, macros, pins, power grid, M6 reserve, scan flops
+$(BANK_DIR)/1_floorplan.sum: $(BANK_NETLIST) FORCE
+	$(call content_sum,$(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW) flow/bank/floorplan.tcl flow/bank/pdn.tcl, \
+	    $(SCAN_FLOP_MAP) $(DONT_USE_CELLS))
+
+$(BANK_DIR)/1_floorplan.odb: $(BANK_DIR)/1_floorplan.sum
+	mkdir -p $(BANK_DIR)/reports
+	$(bank_layout_env) OUT_DB=$@ $(call pnr,flow/bank/floorplan.tcl,$(BANK_DIR)/1_floorplan.log) \
+	    || { tail -20 $(BANK_DIR)/1_floorplan.log; exit 1; }
+	grep '^floorplan:' $(BANK_DIR)/1_floorplan.log
+
+# first global placement, scan stitching by location, pins again
+$(BANK_DIR)/2_1_global_scan.sum: $(BANK_DIR)/1_floorplan.odb FORCE
+	$(call content_sum,$(BANK_DIR)/1_floorplan.odb $(BANK_FLOW) flow/bank/global_scan.tcl,)
+
+$(BANK_DIR)/2_1_global_scan.odb: $(BANK_DIR)/2_1_global_scan.sum
+	$(bank_layout_env) IN_DB=$(BANK_DIR)/1_floorplan.odb OUT_DB=$@ \
+	    $(call pnr,flow/bank/global_scan.tcl,$(BANK_DIR)/2_1_global_scan.log) \
+	    || { tail -20 $(BANK_DIR)/2_1_global_scan.log; exit 1; }
+	grep '^scan:' $(BANK_DIR)/2_1_global_scan.log
+
+# timing-driven global placement, repair, legal placement
+$(BANK_DIR)/2_place.sum: $(BANK_DIR)/2_1_global_scan.odb FORCE
+	$(call content_sum,$(BANK_DIR)/2_1_global_scan.odb $(BANK_FLOW) flow/bank/place.tcl flow/common/report.tcl,)
+
+$(BANK_DIR)/2_place.odb: $(BANK_DIR)/2_place.sum
+	$(bank_layout_env) IN_DB=$(BANK_DIR)/2_1_global_scan.odb OUT_DB=$@ \
+	    $(call pnr,flow/bank/place.tcl,$(BANK_DIR)/2_place.log) \
+	    || { tail -20 $(BANK_DIR)/2_place.log; exit 1; }
+	tclsh flow/macros/check_shapes.tcl $(BANK_DIR)/2_place.def
+	cat $(BANK_DIR)/reports/2_place.rpt
+
+# picture of the placed bank
+$(BANK_DIR)/reports/2_place.png: $(BANK_DIR)/2_place.odb flow/common/picture.tcl
+	DEF_FILE=$(BANK_DIR)/2_place.def IMAGE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	    $(call view,flow/common/picture.tcl,$(BANK_DIR)/reports/picture.log) \
+	    || { tail -20 $(BANK_DIR)/reports/picture.log; exit 1; }
+
+bank-synth: $(BANK_NETLIST)
+bank-floorplan: $(BANK_DIR)/1_floorplan.odb
+bank-place: $(BANK_DIR)/2_place.odb
+bank-picture: $(BANK_DIR)/reports/2_place.png
+.PHONY: bank-synth bank-floorplan bank-place bank-picture

@@ -1,0 +1,21 @@
+# lsq_bank placement: timing-driven global placement, port buffers, repair, legal placement
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/bank/settings.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set stage 2_place
+source $::env(FLOW_DIR)/common/report.tcl
+
+source $::env(FLOW_DIR)/common/save.tcl

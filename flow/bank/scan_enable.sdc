@@ -1,0 +1,7 @@
+# Layout only: scan_en setup timing
+#
+# The functional mode holds scan_en at 0, and the shift mode gives it 8 ns of its
+# 10 ns period, so the layout builds its tree for slew and load rather than for the
+# functional clock. Hold stays timed. Sign-off times scan_en in both modes from the
+# level's own constraints.
+set_false_path -setup -from [get_ports scan_en]

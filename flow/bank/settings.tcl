@@ -1,0 +1,45 @@
+# lsq_bank layout settings, by stage
+
+# floorplan
+set utilization      0.60
+# cell area added to the scan netlist for repair and hold buffers
+set repair_growth    0.15
+set core_margin      1.08
+set size_step        1.08
+set macro_halo       {2.16 1.08}
+# macros nearest the spine first, so the store-data reads sit closest to the result and drain outputs
+set macro_order      {*store_data* *}
+set tap_distance     25
+
+# pins
+set pin_layer        M5
+set pin_spacing      0.096
+set clock_port       core_clk
+
+# power: rails on M1 and M2, straps on M5 and M6, supply pins on M6
+set rail_pitch       0.54
+set m5_strap_width   0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch   5.4
+set m6_strap_width   0.288
+set m6_strap_spacing 1.2
+set macro_strap_pitch 1.92
+
+# A third of M6 is kept free over the bank for the L1 buses: bands of 60 of every
+# 180 tracks (3.84 um of 11.52 um), starting at the bank's south edge.
+set m6_reserve_period 11.52
+set m6_reserve_height 3.84
+
+# routing
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+
+# placement
+set place_density    0.68
+
+# scan
+set scan_chains      8
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_enable_port scan_en
+set scan_out_buffer  BUFx2_ASAP7_75t_L
