@@ -35,4 +35,4 @@ SIM_CELL_MODELS = \
 SIM_MACRO_MODELS = $(MACRO_DIR)/verilog/fakeregfile_32x46.v
 
 # $(call simulate,TOP,FILES,SEED)
-simulate = $(SIM_TOOL) sim --threads $(THREADS) --top $(1) --seed $(3) $(2) $(SIM_MACRO_MODELS) $(SIM_CELL_MODELS)
+simulate = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps --top $(1) --seed $(3) $(2) $(SIM_MACRO_MODELS) $(SIM_CELL_MODELS)
