@@ -40,8 +40,9 @@ $(BANK_SYNTH_DIR)/inputs.sum: $(MACRO_DIR)/manifest.txt FORCE
 	    LQ_ENTRIES=$(BANK_LQ_ENTRIES) $(SLOW_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
 
 $(BANK_NETLIST): $(BANK_SYNTH_DIR)/inputs.sum
-	mkdir -p $(BANK_SYNTH_DIR)
-	SYNTH_TOP=lsq_bank SYNTH_OUT=$(BANK_SYNTH_DIR) SYNTH_RTL="$(BANK_RTL)" \
+	@mkdir -p $(BANK_SYNTH_DIR)
+	@echo "synthesis: lsq_bank, LQ_ENTRIES=$(BANK_LQ_ENTRIES), log in $(BANK_SYNTH_DIR)/synth.log"
+	@SYNTH_TOP=lsq_bank SYNTH_OUT=$(BANK_SYNTH_DIR) SYNTH_RTL="$(BANK_RTL)" \
 	SYNTH_PARAMS=LQ_ENTRIES=$(BANK_LQ_ENTRIES) SYNTH_SDC=$(BANK_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	SYNTH_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) \
@@ -56,35 +57,38 @@ $(BANK_DIR)/1_floorplan.sum: $(BANK_NETLIST) FORCE
 	    $(SCAN_FLOP_MAP) $(DONT_USE_CELLS))
 
 $(BANK_DIR)/1_floorplan.odb: $(BANK_DIR)/1_floorplan.sum
-	mkdir -p $(BANK_DIR)/reports
-	$(bank_layout_env) OUT_DB=$@ $(call pnr,flow/bank/floorplan.tcl,$(BANK_DIR)/1_floorplan.log) \
+	@mkdir -p $(BANK_DIR)/reports
+	@echo "floorplan: log in $(BANK_DIR)/1_floorplan.log"
+	@$(bank_layout_env) OUT_DB=$@ $(call pnr,flow/bank/floorplan.tcl,$(BANK_DIR)/1_floorplan.log) \
 	    || { tail -20 $(BANK_DIR)/1_floorplan.log; exit 1; }
-	grep '^floorplan:' $(BANK_DIR)/1_floorplan.log
+	@grep '^floorplan:' $(BANK_DIR)/1_floorplan.log
 
 # first global placement, scan stitching by location, pins again
 $(BANK_DIR)/2_1_global_scan.sum: $(BANK_DIR)/1_floorplan.odb FORCE
 	$(call content_sum,$(BANK_DIR)/1_floorplan.odb $(BANK_FLOW) flow/bank/global_scan.tcl,)
 
 $(BANK_DIR)/2_1_global_scan.odb: $(BANK_DIR)/2_1_global_scan.sum
-	$(bank_layout_env) IN_DB=$(BANK_DIR)/1_floorplan.odb OUT_DB=$@ \
+	@echo "global placement and scan chains: log in $(BANK_DIR)/2_1_global_scan.log"
+	@$(bank_layout_env) IN_DB=$(BANK_DIR)/1_floorplan.odb OUT_DB=$@ \
 	    $(call pnr,flow/bank/global_scan.tcl,$(BANK_DIR)/2_1_global_scan.log) \
 	    || { tail -20 $(BANK_DIR)/2_1_global_scan.log; exit 1; }
-	grep '^scan:' $(BANK_DIR)/2_1_global_scan.log
+	@grep '^scan:' $(BANK_DIR)/2_1_global_scan.log
 
 # timing-driven global placement, repair, legal placement
 $(BANK_DIR)/2_place.sum: $(BANK_DIR)/2_1_global_scan.odb FORCE
 	$(call content_sum,$(BANK_DIR)/2_1_global_scan.odb $(BANK_FLOW) flow/bank/place.tcl flow/common/report.tcl,)
 
 $(BANK_DIR)/2_place.odb: $(BANK_DIR)/2_place.sum
-	$(bank_layout_env) IN_DB=$(BANK_DIR)/2_1_global_scan.odb OUT_DB=$@ \
+	@echo "placement: log in $(BANK_DIR)/2_place.log"
+	@$(bank_layout_env) IN_DB=$(BANK_DIR)/2_1_global_scan.odb OUT_DB=$@ \
 	    $(call pnr,flow/bank/place.tcl,$(BANK_DIR)/2_place.log) \
 	    || { tail -20 $(BANK_DIR)/2_place.log; exit 1; }
 	tclsh flow/macros/check_shapes.tcl $(BANK_DIR)/2_place.def
-	cat $(BANK_DIR)/reports/2_place.rpt
+	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/2_place.rpt
 
 # picture of the placed bank
 $(BANK_DIR)/reports/2_place.png: $(BANK_DIR)/2_place.odb flow/common/picture.tcl
-	DEF_FILE=$(BANK_DIR)/2_place.def IMAGE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	@DEF_FILE=$(BANK_DIR)/2_place.def IMAGE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	    $(call view,flow/common/picture.tcl,$(BANK_DIR)/reports/picture.log) \
 	    || { tail -20 $(BANK_DIR)/reports/picture.log; exit 1; }
 
