@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is a run that decided something. Times are in ps at the slow corner (SS, 0.63 V, 100 C) unless the record says
+otherwise. Before the clock tree the clocks are ideal, so those figures are placement estimates, not sign-off figures.
+The record of each run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - bank_sizing.rst
+     - f5cfb85
+     - lsq_bank
+     - synthesis at LQ_ENTRIES 24, 28, 32
+     - see record
+     -
+     -
+     -
+     -
+     - 4,129 (32 entries)
+   * - bank_first_placement.rst
+     - 16e16e9
+     - lsq_bank
+     - placement
+     - +46.3
+     - 0
+     - +3.6
+     - 0 (trial global route)
+     - not run
+     - 4,846 cells, 55% of the core
