@@ -1,0 +1,60 @@
+# Inshore-LSQ: build and checks. The tool layer is in tools/ (tools/README.rst).
+
+SHELL := /bin/bash
+
+include flow/bank/bank.mk
+-include flow/views/views.mk
+-include flow/top/top.mk
+-include model/model.mk
+
+SIGNOFF ?= signoff
+LEVELS  := lsq_bank lsq_top
+
+# sign-off of the sources: lock, design description and bench on the RTL
+bench-%: macros
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
+
+bench: $(foreach level,$(LEVELS),bench-$(level))
+
+# mutants and coverage of the bench
+mutants-%: macros
+	$(SIGNOFF) run signoff/$*.toml --only mutants --out build/signoff/$*.mutants
+
+# constraints and taps of each placed level
+early-lsq_bank: $(BANK_DIR)/2_place.odb
+	$(SIGNOFF) run signoff/lsq_bank.toml --early $(BANK_DIR)/2_place.def --out build/signoff/lsq_bank.early
+
+early-lsq_top: $(TOP_DIR)/2_place.odb
+	$(SIGNOFF) run signoff/lsq_top.toml --early $(TOP_DIR)/2_place.def --out build/signoff/lsq_top.early
+
+# floorplan and scan targets of each placed level
+target_env = TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)"
+
+targets-lsq_bank: $(BANK_DIR)/2_place.odb
+	LEVEL=lsq_bank DEF_FILE=$(BANK_DIR)/2_place.def SETTINGS=flow/bank/settings.tcl MACRO_LEFS="$(MACRO_LEFS)" \
+	    $(target_env) $(call view,flow/checks/targets.tcl,$(BANK_DIR)/reports/targets.log); \
+	    status=$$?; grep -E '^(PASS|FAIL|targets)' $(BANK_DIR)/reports/targets.log; exit $$status
+
+targets-lsq_top: $(TOP_DIR)/2_place.odb
+	LEVEL=lsq_top DEF_FILE=$(TOP_DIR)/2_place.def SETTINGS=flow/top/settings.tcl MACRO_LEFS="$(MACRO_LEFS) $(BANK_LEF)" \
+	    $(target_env) $(call view,flow/checks/targets.tcl,$(TOP_DIR)/reports/targets.log); \
+	    status=$$?; grep -E '^(PASS|FAIL|targets)' $(TOP_DIR)/reports/targets.log; exit $$status
+
+# The target check must fail on a bank whose first macro is turned to face east.
+targets-check-fails: $(BANK_DIR)/2_place.odb
+	mkdir -p build/checks
+	awk 'done == 0 && /fakeregfile_32x46/ && / N ;$$/ { sub(/ N ;$$/, " FN ;"); done = 1 } { print }' \
+	    $(BANK_DIR)/2_place.def > build/checks/turned_macro.def
+	if LEVEL=lsq_bank DEF_FILE=build/checks/turned_macro.def SETTINGS=flow/bank/settings.tcl MACRO_LEFS="$(MACRO_LEFS)" \
+	    $(target_env) $(call view,flow/checks/targets.tcl,build/checks/turned_macro.log); then \
+	    echo "the target check passed a macro facing east"; exit 1; fi
+	grep '^FAIL macros' build/checks/turned_macro.log
+
+checks-fail: targets-check-fails macros-check-fails
+
+# what CI runs
+ci: bench
+	$(MAKE) bank-place bank-picture early-lsq_bank targets-lsq_bank checks-fail
+	$(MAKE) top-place top-picture early-lsq_top targets-lsq_top
+
+.PHONY: bench ci checks-fail targets-check-fails $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level) targets-$(level))
