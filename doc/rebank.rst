@@ -19,8 +19,8 @@ words 24 to 31 are unused.
      - 24 of 64
      - 24 of 32
    * - Bits a word
-     - 64 (no parity, byte enables in flops)
-     - 80 of 92
+     - 64
+     - 92, of which 80 are used
    * - Read latency
      - address registered in stage 4, data in stage 5
      - the same
