@@ -1,0 +1,25 @@
+# lsq_bank Liberty view of one corner, in a session of its own
+
+foreach lib [concat $::env(CORNER_LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(BANK_VIEW_SOURCE)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+
+# A built tree shows as buffers between the clock port and the registers; before it
+# the clock stays ideal and the view has no insertion delay.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set direct_sinks [llength [$clock_net getITerms]]
+if {$direct_sinks > 16} {
+    puts "views: $direct_sinks sinks on the clock port's net, ideal clock"
+} else {
+    set_propagated_clock [all_clocks]
+    puts "views: clock tree found, propagated clock"
+}
+
+estimate_parasitics -placement
+
+write_timing_model -library_name lsq_bank_$::env(CORNER) -cell_name lsq_bank $::env(LIB_FILE)
+puts "views: $::env(CORNER) view written to $::env(LIB_FILE)"

@@ -1,0 +1,55 @@
+# lsq_bank hand-off views: LEF abstract and one Liberty view per corner
+#
+#   make bank-views
+#   make bank-views BANK_VIEW_SOURCE=build/lsq_bank/1_floorplan.odb
+
+ifndef PNR_TOOL
+include tools/tools.mk
+endif
+ifndef TECH_LEF
+include flow/common/asap7.mk
+endif
+ifndef content_sum
+include flow/common/stages.mk
+endif
+
+BANK_VIEW_SOURCE ?= build/lsq_bank/2_place.odb
+BANK_VIEW_DIR    ?= build/lsq_bank/views
+BANK_VIEW_SDC    ?= flow/constraints/lsq_bank.sdc
+
+BANK_LEF       := $(BANK_VIEW_DIR)/lsq_bank.lef
+BANK_VIEW_LIBS := $(foreach corner,slow fast typical,$(BANK_VIEW_DIR)/lsq_bank_$(corner).lib)
+
+# Each view's arcs would otherwise count the port driver's delay, which the top
+# already has in its own cells.
+VIEW_SDC_FILE := $(BANK_VIEW_DIR)/lsq_bank_views.sdc
+
+# slow: SS with max RC, fast: FF with min RC, typical: TT. The kit has one RC set,
+# so the three corners share it.
+view_libs_slow    := $(SLOW_LIB_FILES)
+view_libs_fast    := $(FAST_LIB_FILES)
+view_libs_typical := $(call asap7_libs,TT,LVT RVT SLVT)
+
+$(BANK_VIEW_DIR)/views.sum: $(BANK_VIEW_SOURCE) FORCE
+	$(call content_sum,$(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(MACRO_LIBS) \
+	    flow/views/abstract.tcl flow/views/timing_model.tcl,$(view_libs_slow) $(view_libs_fast) $(view_libs_typical))
+
+$(VIEW_SDC_FILE): $(BANK_VIEW_DIR)/views.sum
+	grep -v '^ *set_driving_cell' $(BANK_VIEW_SDC) > $@
+
+$(BANK_LEF): $(BANK_VIEW_DIR)/views.sum
+	BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) LEF_FILE=$@ \
+	    $(call pnr,flow/views/abstract.tcl,$(BANK_VIEW_DIR)/abstract.log) \
+	    || { tail -20 $(BANK_VIEW_DIR)/abstract.log; exit 1; }
+	grep '^abstract:' $(BANK_VIEW_DIR)/abstract.log
+
+$(BANK_VIEW_DIR)/lsq_bank_%.lib: $(VIEW_SDC_FILE)
+	CORNER=$* CORNER_LIB_FILES="$(view_libs_$*)" MACRO_LIBS="$(MACRO_LIBS)" \
+	BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) SDC_FILE=$(VIEW_SDC_FILE) SET_RC_TCL=$(SET_RC_TCL) \
+	CLOCK_PORT=core_clk LIB_FILE=$@ \
+	    $(call pnr,flow/views/timing_model.tcl,$(BANK_VIEW_DIR)/timing_$*.log) \
+	    || { tail -20 $(BANK_VIEW_DIR)/timing_$*.log; exit 1; }
+	grep '^views:' $(BANK_VIEW_DIR)/timing_$*.log
+
+bank-views: $(BANK_LEF) $(BANK_VIEW_LIBS)
+.PHONY: bank-views
