@@ -1,0 +1,27 @@
+# lsq_top placement: timing-driven global placement, port buffers, repair, legal placement
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set stage 2_place
+source $::env(FLOW_DIR)/common/report.tcl
+
+source $::env(FLOW_DIR)/common/save.tcl
+
+# functional timing, spine use and a routing estimate
+source $::env(FLOW_DIR)/top/report.tcl

@@ -1,0 +1,110 @@
+# lsq_top: synthesis with the banks as hardened blocks, floorplan and placement,
+# each stage saved under $(TOP_DIR)
+#
+#   make top-synth | top-floorplan | top-place | top-picture
+
+ifndef PNR_TOOL
+include tools/tools.mk
+endif
+ifndef TECH_LEF
+include flow/common/asap7.mk
+endif
+ifndef content_sum
+include flow/common/stages.mk
+endif
+ifndef MACRO_SET_SCRIPT
+include flow/common/macros.mk
+endif
+include flow/views/views.mk
+
+TOP_DIR ?= build/lsq_top
+TOP_SDC ?= flow/constraints/lsq_top.sdc
+TOP_FUNC_SDC ?= flow/constraints/lsq_top_func.sdc
+# Synthesis times the functional mode alone. With test_mode free, the ring node's
+# ports are timed from core_clk through the test clock mux against ring_clk's budget,
+# a path that never occurs and that would set the whole clock's slack.
+TOP_SYNTH_SDC ?= $(TOP_SDC) $(TOP_FUNC_SDC)
+TOP_RTL ?= rtl/lsq_pkg.sv rtl/lsq_clock_gate.sv rtl/lsq_clock_mux.sv rtl/lsq_sync.sv rtl/lsq_handshake.sv \
+           rtl/lsq_ring_node.sv rtl/lsq_steer.sv rtl/lsq_return.sv rtl/lsq_fence_tracker.sv rtl/lsq_drain_seq.sv \
+           rtl/lsq_top.sv
+
+# The banks enter synthesis and layout by their views alone.
+TOP_BLOCK_LEFS := $(MACRO_LEFS) $(BANK_LEF)
+TOP_BLOCK_LIBS := $(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_slow.lib
+
+TOP_SYNTH_DIR := $(TOP_DIR)/synth
+TOP_NETLIST   := $(TOP_SYNTH_DIR)/lsq_top.v
+TOP_FLOW      := flow/top/settings.tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan.tcl
+
+# environment of every layout stage
+top_layout_env = FLOW_DIR=flow DESIGN=lsq_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+    TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" \
+    SLOW_LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIBS="$(TOP_BLOCK_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+    SCAN_FLOP_MAP="$(SCAN_FLOP_MAP)" PLACE_SITE=$(PLACE_SITE) TAP_CELL_NAME=$(TAP_CELL_NAME) \
+    MAKE_TRACKS=$(MAKE_TRACKS) SET_RC_TCL=$(SET_RC_TCL) REPORT_DIR=$(TOP_DIR)/reports
+
+# synthesis
+$(TOP_SYNTH_DIR)/inputs.sum: $(MACRO_DIR)/manifest.txt $(BANK_LEF) $(BANK_VIEW_LIBS) FORCE
+	$(call content_sum,$(TOP_RTL) $(TOP_SYNTH_SDC) $(TOP_BLOCK_LIBS) $(BANK_LEF) tools/synth.tcl, \
+	    $(SLOW_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
+
+$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sum
+	mkdir -p $(TOP_SYNTH_DIR)
+	SYNTH_TOP=lsq_top SYNTH_OUT=$(TOP_SYNTH_DIR) SYNTH_RTL="$(TOP_RTL)" \
+	SYNTH_SDC="$(TOP_SYNTH_SDC)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	SYNTH_LIBS="$(SLOW_LIB_FILES) $(TOP_BLOCK_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(TOP_BLOCK_LEFS)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) \
+	    $(call synthesize,$(TOP_SYNTH_DIR)) || { tail -20 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
+	tclsh flow/common/cell_counts.tcl $@ > $(TOP_SYNTH_DIR)/counts.txt
+	tclsh flow/macros/check_shapes.tcl $@
+	cat $(TOP_SYNTH_DIR)/counts.txt
+
+top-synth: $(TOP_NETLIST)
+.PHONY: top-synth
+
+# floorplan: die, banks, M6 reserve, power grid, pins, scan flops
+$(TOP_DIR)/1_floorplan.sum: $(TOP_NETLIST) FORCE
+	$(call content_sum,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BLOCK_LEFS) $(TOP_FLOW) \
+	    flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl, $(SCAN_FLOP_MAP) $(DONT_USE_CELLS))
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.sum
+	mkdir -p $(TOP_DIR)/reports
+	$(top_layout_env) OUT_DB=$@ $(call pnr,flow/top/floorplan.tcl,$(TOP_DIR)/1_floorplan.log) \
+	    || { tail -20 $(TOP_DIR)/1_floorplan.log; exit 1; }
+	grep '^floorplan:' $(TOP_DIR)/1_floorplan.log
+
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+.PHONY: top-floorplan
+
+# first global placement, scan stitching by location, pins again
+$(TOP_DIR)/2_1_global_scan.sum: $(TOP_DIR)/1_floorplan.odb FORCE
+	$(call content_sum,$(TOP_DIR)/1_floorplan.odb $(TOP_FLOW) flow/top/global_scan.tcl flow/top/pins.tcl,)
+
+$(TOP_DIR)/2_1_global_scan.odb: $(TOP_DIR)/2_1_global_scan.sum
+	$(top_layout_env) IN_DB=$(TOP_DIR)/1_floorplan.odb OUT_DB=$@ \
+	    $(call pnr,flow/top/global_scan.tcl,$(TOP_DIR)/2_1_global_scan.log) \
+	    || { tail -20 $(TOP_DIR)/2_1_global_scan.log; exit 1; }
+	grep '^scan:' $(TOP_DIR)/2_1_global_scan.log
+
+# timing-driven global placement, repair, legal placement
+$(TOP_DIR)/2_place.sum: $(TOP_DIR)/2_1_global_scan.odb FORCE
+	$(call content_sum,$(TOP_DIR)/2_1_global_scan.odb $(TOP_FLOW) $(TOP_FUNC_SDC) \
+	    flow/top/place.tcl flow/top/report.tcl flow/common/report.tcl,)
+
+$(TOP_DIR)/2_place.odb: $(TOP_DIR)/2_place.sum
+	$(top_layout_env) FUNC_SDC_FILE=$(TOP_FUNC_SDC) IN_DB=$(TOP_DIR)/2_1_global_scan.odb OUT_DB=$@ \
+	    $(call pnr,flow/top/place.tcl,$(TOP_DIR)/2_place.log) \
+	    || { tail -20 $(TOP_DIR)/2_place.log; exit 1; }
+	head -4 $(TOP_DIR)/reports/2_place.rpt
+	head -10 $(TOP_DIR)/reports/2_place_func.rpt
+	grep -i 'overflow' $(TOP_DIR)/2_place.log | tail -3
+
+# picture of the placed top
+$(TOP_DIR)/reports/2_place.png: $(TOP_DIR)/2_place.odb flow/top/picture.tcl
+	DEF_FILE=$(TOP_DIR)/2_place.def IMAGE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" \
+	    $(call view,flow/top/picture.tcl,$(TOP_DIR)/reports/picture.log) \
+	    || { tail -20 $(TOP_DIR)/reports/picture.log; exit 1; }
+
+top-place: $(TOP_DIR)/2_place.odb
+top-picture: $(TOP_DIR)/reports/2_place.png
+.PHONY: top-place top-picture
