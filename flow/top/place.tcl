@@ -3,6 +3,12 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 
+# Placement works for the functional mode. With scan_en and test_mode free, the ring
+# ports are timed from core_clk through the test clock mux, and the banks' scan enables
+# at the core period, paths that never occur and that would draw every repair.
+# Later stages read the flow's constraints alone, so that shift paths get hold repair.
+read_sdc $::env(FUNC_SDC_FILE)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -15,6 +21,10 @@ buffer_ports
 repair_design
 detailed_placement
 improve_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -23,5 +33,5 @@ source $::env(FLOW_DIR)/common/report.tcl
 
 source $::env(FLOW_DIR)/common/save.tcl
 
-# functional timing, spine use and a routing estimate
+# spine use, threshold voltages and a routing estimate
 source $::env(FLOW_DIR)/top/report.tcl

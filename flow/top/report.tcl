@@ -1,10 +1,6 @@
-# lsq_top placement figures: functional timing, spine use, routing estimate
+# lsq_top placement figures in the functional mode: timing, spine use, threshold voltages, routing estimate
 
 set report $::env(REPORT_DIR)/${stage}_func.rpt
-
-# functional mode: the flow's constraints with the mode's case analysis on top
-read_sdc $::env(FUNC_SDC_FILE)
-estimate_parasitics -placement
 
 # spine use: cells over the rows between the two rows of banks
 set spine_bottom 0
@@ -47,6 +43,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# threshold voltages of the top's own cells
+set flavours [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+    if {[regexp {^(\w+?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] - cell flavour] &&
+        ![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+        dict incr flavours $flavour
+    }
+}
+set logic_cells [expr {[dict get $flavours R] + [dict get $flavours L] + [dict get $flavours SL]}]
+
 set channel [open $report w]
 puts $channel "stage            $stage, functional mode"
 puts $channel [format "setup_wns_ps     %.1f" [sta::worst_slack -max]]
@@ -57,6 +63,9 @@ puts $channel [format "spine_cells_um2  %.1f" [expr {$spine_area / $dbu / $dbu}]
 puts $channel [format "spine_taps_um2   %.1f" [expr {$physical_area / $dbu / $dbu}]]
 puts $channel [format "spine_use_pct    %.1f" [expr {100.0 * ($spine_area + $physical_area) / $row_area}]]
 puts $channel [format "channel_cells_um2 %.1f" [expr {$channel_area / $dbu / $dbu}]]
+dict for {flavour count} $flavours {
+    puts $channel [format "%-16s %.1f" "vt_${flavour}_pct" [expr {100.0 * $count / $logic_cells}]]
+}
 close $channel
 
 sta::redirect_file_append_begin $report
