@@ -18,8 +18,8 @@ set pin_spacing       0.128
 set edge_pin_window   120.0
 set west_ports        {ld0_* ld1_* st_* sd_* res0_* res1_*}
 set east_ports        {snp_* drn_* ack_*}
-set north_ports       {rob_* fence_* flush_* core_rst_n}
-set south_ports       {ring_* test_mode scan_*}
+set north_ports       {rob_* fence_* flush_*}
+set south_ports       {ring_* test_mode scan_* core_rst_n}
 set north_clock       core_clk
 set south_clock       ring_clk
 

@@ -15,7 +15,9 @@ endif
 ifndef MACRO_SET_SCRIPT
 include flow/common/macros.mk
 endif
+ifndef BANK_VIEW_LIBS
 include flow/views/views.mk
+endif
 
 TOP_DIR ?= build/lsq_top
 TOP_SDC ?= flow/constraints/lsq_top.sdc
