@@ -142,6 +142,33 @@ says whether the cover has been run and passed; "open" means it has not yet been
      - The release record of an LR becomes a barrier before it that holds the LR itself until the pointer reaches it and
        every older store is acknowledged.
      - message model; ``test=fences``; tests/cases/lr_release_waits.case
+   * - M1
+     - Found by the models: an atomic reached by the retire pointer was pushed before its store data arrived, and its
+       drain read an empty word.
+     - serious
+     - An atomic is pushed only once the pointer has reached it and its data have arrived.
+     - both models; tests/cases/model_atomic_data_late.case
+   * - M2
+     - Found by the models: a release record presented after the LR, SC or AMO that it annotates let that operation
+       perform or drain before the older store's acknowledgement (C4 broken).
+     - serious
+     - Interface contract: a record comes at least one cycle before the operation it annotates as well as before
+       younger ones. The bench rejects a case file that breaks it.
+     - both models; tests/cases/model_lr_release_record_late.case and model_release_record_late.case (contract checks)
+   * - M3
+     - Found by the models: the L1's read of a load and the snoop of a line had no stated timing against the barrier
+       check in stage 2 and the snoop compare in stage 3.
+     - serious
+     - Interface contract: the L1 reads a load's data no earlier than the cycle after its transfer, and presents a
+       line's snoop no earlier than the cycle in which the line leaves it.
+     - pipeline model
+   * - B1
+     - Found in the bank design: with ages counted from the previous retire pointer, a request in a slot that the
+       pointer passes in the same cycle would be ordered wrongly.
+     - minor
+     - Interface contract: no request names a slot that the pointer passes in that cycle. The bank asserts it, and a
+       retire step above 8.
+     - assertions in lsq_bank, seen to fire on both
    * - D1
      - Stage 1 of the plan put bank decode and same-bank arbitration in front of the port register, inside the
        390 ps input budget.
