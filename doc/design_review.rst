@@ -175,5 +175,11 @@ says whether the cover has been run and passed; "open" means it has not yet been
      - minor
      - The port register captures only; decode and arbitration move to stage 2 with the spine crossing.
      - placed timing of the top (runs/)
+   * - D2
+     - The plan mirrored the upper row, which puts the pins of a bank with south-edge pins on the die's top edge, away
+       from the spine.
+     - minor
+     - The bank keeps its pins on its south edge and the lower row is mirrored instead.
+     - the target check's bank_rows item (flow/checks/targets.tcl)
 
 None of the covers above has been run yet on the full design; runs/ and the README record each run as it is made.

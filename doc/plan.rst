@@ -290,7 +290,8 @@ A bank is sized from its scan netlist plus 15% for repair and hold buffers, at 6
 about 5,500 um2 of cells and macros gives about 96 x 96 um; synthesis replaces it (runs/). Two rows of four banks with
 12 um channels and a 44 um spine give a die of about 420 x 236 um.
 
-The upper row is mirrored (MX), so every bank's pins and clock pin lie on the edge facing the spine. In a bank the
+A bank has its pins and its clock pin on its south edge. The lower row is mirrored (MX), so that every bank's
+pins lie on the edge facing the spine. In a bank the
 three macros stand in a column against the east edge, starting at the spine corner, with their M4 pins facing west
 into the store queue, and the load queue fills the west side. West and East ports sit at the spine's ends on M4 and
 M6. North and South pins sit on M7 over the middle of the die.

@@ -287,21 +287,29 @@ if {$level eq "lsq_bank"} {
     report_target m6_reserve [expr {$m6_share >= 33.0}] [format "%.1f%% of the core kept free on M6" $m6_share]
 } else {
     # banks: two rows of four, the upper row mirrored, channels of at most 12 um, spine of 44 um
+    # the bank's pins lie on its south edge, so the lower row is mirrored to face the spine
     set lower {}
     set upper {}
+    set lower_orients {}
+    set upper_orients {}
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
     foreach inst $macros {
         if {![string match u_bank* [$inst getName]]} {
             continue
         }
         set box [$inst getBBox]
-        if {[$inst getOrient] eq "MX"} {
+        if {[$box yMin] > $middle} {
             lappend upper [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            lappend upper_orients [$inst getOrient]
         } else {
-            lappend lower [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getOrient]]
+            lappend lower [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            lappend lower_orients [$inst getOrient]
         }
     }
-    report_target bank_rows [expr {[llength $lower] == 4 && [llength $upper] == 4}] \
-        "[llength $lower] banks in the lower row, [llength $upper] mirrored in the upper row"
+    set rows_right [expr {[llength $lower] == 4 && [llength $upper] == 4
+                          && [lsort -unique $lower_orients] eq "MX" && [lsort -unique $upper_orients] eq "R0"}]
+    report_target bank_rows $rows_right \
+        "lower row [llength $lower] banks ($lower_orients), upper row [llength $upper] banks ($upper_orients)"
     set widest 0.0
     foreach row [list $lower $upper] {
         set row [lsort -integer -index 0 $row]
