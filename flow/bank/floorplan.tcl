@@ -47,12 +47,34 @@ foreach pattern $macro_order {
 }
 set core [$block getCoreArea]
 set y [expr {[$core yMin] / double($dbu)}]
+
+# The macro's signal pins are M4 stubs on its west edge. Each macro is raised onto the
+# M4 track grid, or the router finds no access point on any of them.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin - track_step
+proc pin_centre_y {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                return [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    error "no signal pin on [$master getName]"
+}
+
 foreach name $ordered {
     set inst [$block findInst $name]
     set master [$inst getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     set x [expr {[$core xMax] / double($dbu) - $width}]
+    set pin_y [expr {round($y * $dbu) + [pin_centre_y $master]}]
+    set lift [expr {($track_step - ($pin_y - $track_origin) % $track_step) % $track_step}]
+    set y [expr {$y + $lift / double($dbu)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %s at %.3f %.3f" [$inst getName] $x $y]
