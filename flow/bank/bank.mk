@@ -1,6 +1,7 @@
-# lsq_bank: synthesis, floorplan and placement, each stage saved under $(BANK_DIR)
+# lsq_bank: synthesis, floorplan, placement, clock tree, routing and ECO, each stage saved under $(BANK_DIR)
 #
 #   make bank-synth | bank-floorplan | bank-place | bank-picture
+#   make bank-cts | bank-route | bank-gds | bank-final-picture | bank-eco
 #   make bank-synth BANK_LQ_ENTRIES=24 BANK_DIR=build/lsq_bank/lq24
 
 ifndef PNR_TOOL
@@ -92,8 +93,72 @@ $(BANK_DIR)/reports/2_place.png: $(BANK_DIR)/2_place.odb flow/common/picture.tcl
 	    $(call view,flow/common/picture.tcl,$(BANK_DIR)/reports/picture.log) \
 	    || { tail -20 $(BANK_DIR)/reports/picture.log; exit 1; }
 
+# clock tree, setup and hold repair at the slow and the fast corner
+bank_timed_env = $(bank_layout_env) FAST_LIB_FILES="$(FAST_LIB_FILES)"
+
+$(BANK_DIR)/3_cts.sum: $(BANK_DIR)/2_place.odb FORCE
+	$(call content_sum,$(BANK_DIR)/2_place.odb $(BANK_FLOW) flow/bank/cts.tcl flow/common/report.tcl,$(FAST_LIB_FILES))
+
+$(BANK_DIR)/3_cts.odb: $(BANK_DIR)/3_cts.sum
+	@echo "clock tree and repair: log in $(BANK_DIR)/3_cts.log"
+	@$(bank_timed_env) IN_DB=$(BANK_DIR)/2_place.odb OUT_DB=$@ \
+	    $(call pnr,flow/bank/cts.tcl,$(BANK_DIR)/3_cts.log) \
+	    || { tail -20 $(BANK_DIR)/3_cts.log; exit 1; }
+	@grep '^cts:' $(BANK_DIR)/3_cts.log
+	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/3_cts.rpt
+
+# global route, repair on its wires, detailed route
+$(BANK_DIR)/4_route.sum: $(BANK_DIR)/3_cts.odb FORCE
+	$(call content_sum,$(BANK_DIR)/3_cts.odb $(BANK_FLOW) flow/bank/route.tcl flow/common/report.tcl,$(FAST_LIB_FILES))
+
+$(BANK_DIR)/4_route.odb: $(BANK_DIR)/4_route.sum
+	@echo "routing: log in $(BANK_DIR)/4_route.log"
+	@$(bank_timed_env) IN_DB=$(BANK_DIR)/3_cts.odb OUT_DB=$@ \
+	    $(call pnr,flow/bank/route.tcl,$(BANK_DIR)/4_route.log) \
+	    || { tail -20 $(BANK_DIR)/4_route.log; exit 1; }
+	@grep '^route:' $(BANK_DIR)/4_route.log
+	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/4_2_repair.rpt
+
+# fill, final database and DEF, timing on extracted wires
+BANK_FINAL_DIR := $(BANK_DIR)/final
+
+$(BANK_DIR)/5_final.sum: $(BANK_DIR)/4_route.odb FORCE
+	$(call content_sum,$(BANK_DIR)/4_route.odb $(BANK_FLOW) flow/bank/final.tcl flow/common/report.tcl,$(FAST_LIB_FILES) $(FILL_CELLS))
+
+$(BANK_DIR)/5_final.odb: $(BANK_DIR)/5_final.sum
+	@echo "final database: log in $(BANK_DIR)/5_final.log"
+	@$(bank_timed_env) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) IN_DB=$(BANK_DIR)/4_route.odb OUT_DB=$@ \
+	    $(call pnr,flow/bank/final.tcl,$(BANK_DIR)/5_final.log) \
+	    || { tail -20 $(BANK_DIR)/5_final.log; exit 1; }
+	@grep '^final:' $(BANK_DIR)/5_final.log
+	mkdir -p $(BANK_FINAL_DIR)
+	cp $(BANK_DIR)/5_final.odb $(BANK_FINAL_DIR)/lsq_bank.odb
+	cp $(BANK_DIR)/5_final.def $(BANK_FINAL_DIR)/lsq_bank.def
+	tclsh flow/macros/check_shapes.tcl $(BANK_FINAL_DIR)/lsq_bank.def
+	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/5_final.rpt
+
+# GDS: the kit's cells merged with the routed layout
+$(BANK_FINAL_DIR)/lsq_bank.gds: $(BANK_DIR)/5_final.odb flow/common/stream.py
+	@echo "stream-out: log in $(BANK_DIR)/reports/stream.log"
+	@$(KLAYOUT) -b -r flow/common/stream.py -rd design=lsq_bank -rd def_file=$(BANK_FINAL_DIR)/lsq_bank.def \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))" \
+	    -rd gds_files="$(SC_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$(@:.gds=.part.gds) \
+	    > $(BANK_DIR)/reports/stream.log 2>&1 || { tail -20 $(BANK_DIR)/reports/stream.log; exit 1; }
+	@mv $(@:.gds=.part.gds) $@
+	@grep '^stream:' $(BANK_DIR)/reports/stream.log
+
+# picture of the routed bank
+$(BANK_DIR)/reports/final.png: $(BANK_DIR)/5_final.odb flow/common/picture.tcl
+	@DEF_FILE=$(BANK_FINAL_DIR)/lsq_bank.def IMAGE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	    $(call view,flow/common/picture.tcl,$(BANK_DIR)/reports/final_picture.log) \
+	    || { tail -20 $(BANK_DIR)/reports/final_picture.log; exit 1; }
+
 bank-synth: $(BANK_NETLIST)
 bank-floorplan: $(BANK_DIR)/1_floorplan.odb
 bank-place: $(BANK_DIR)/2_place.odb
 bank-picture: $(BANK_DIR)/reports/2_place.png
-.PHONY: bank-synth bank-floorplan bank-place bank-picture
+bank-cts: $(BANK_DIR)/3_cts.odb
+bank-route: $(BANK_DIR)/5_final.odb $(BANK_FINAL_DIR)/lsq_bank.gds
+bank-gds: $(BANK_FINAL_DIR)/lsq_bank.gds
+bank-final-picture: $(BANK_DIR)/reports/final.png
+.PHONY: bank-synth bank-floorplan bank-place bank-picture bank-cts bank-route bank-gds bank-final-picture

@@ -37,6 +37,24 @@ set clock_layers     M4-M6
 # placement
 set place_density    0.68
 
+# clock tree
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer  BUFx12f_ASAP7_75t_L
+set cts_wire_layer   M5
+set cts_max_skew     25
+# The macros' clock pins stay off the tree while it is built, and are then joined to
+# the leaf net of the nearest ungated register cluster.
+set macro_clock_pins {wclk rclk}
+
+# timing repair after the tree and at global route (ps)
+set setup_margin     10
+set hold_margin      10
+
+# global and detailed routing
+set route_adjustment 0.20
+set route_bottom     M2
+set route_top        M6
+
 # scan
 set scan_chains      8
 set scan_in_port     scan_in

@@ -35,9 +35,16 @@ SCAN_FLOP_MAP := \
 
 PLACE_SITE    := asap7sc7p5t
 TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
-FILL_CELLS    := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
-                 DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R \
-                 DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Rows hold cells of all three flavours, and a gap needs fill of its neighbours' implant.
+FILL_CELLS    := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                 DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                 DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# stream-out: the kit's cell layouts and its layer map. The register files have no layout.
+SC_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fakeregfile_.*
+KLAYOUT       ?= klayout
 
 MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SET_RC_TCL  := $(PLATFORM_DIR)/setRC.tcl

@@ -1,4 +1,4 @@
-# Stage report: slack at the slow corner, utilization, cell counts, scan enable tree
+# Stage report: slack at each corner, utilization, cell counts, scan enable tree
 
 set report $::env(REPORT_DIR)/$stage.rpt
 file mkdir $::env(REPORT_DIR)
@@ -52,6 +52,12 @@ puts $channel "stage        $stage"
 puts $channel [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $channel [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $channel [format "hold_wns_ps  %.1f" [sta::worst_slack -min]]
+foreach corner $corners {
+    puts $channel [format "%-22s %.1f" setup_wns_ps_$corner [sta::worst_slack -max -corner $corner]]
+    puts $channel [format "%-22s %.1f" setup_tns_ps_$corner [sta::total_negative_slack -max -corner $corner]]
+    puts $channel [format "%-22s %.1f" hold_wns_ps_$corner [sta::worst_slack -min -corner $corner]]
+    puts $channel [format "%-22s %.1f" hold_tns_ps_$corner [sta::total_negative_slack -min -corner $corner]]
+}
 dict for {name value} $counts {
     puts $channel [format "%-12s %d" $name $value]
 }
@@ -62,4 +68,10 @@ sta::redirect_file_append_begin $report
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
+if {[llength $corners] > 1} {
+    report_checks -path_delay min -corner fast -group_path_count 5 -format end
+    report_checks -path_delay min -corner fast -fields {slew cap fanout}
+} else {
+    report_checks -path_delay min -group_path_count 5 -format end
+}
 sta::redirect_file_end

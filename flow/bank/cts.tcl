@@ -1,0 +1,100 @@
+# lsq_bank clock tree from the spine-edge clock pin, then setup and hold repair at both corners
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/bank/settings.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# macro clock pins off the tree
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        lappend macro_pins [list $inst $pin [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# tree
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
+
+# A leaf net is ungated when buffers alone lead from it back to the clock port.
+proc ungated_leaf_nets {clock_net} {
+    set leaves {}
+    set nets [list $clock_net]
+    while {$nets ne {}} {
+        set nets [lassign $nets net]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+                incr flops
+            }
+        }
+        if {$flops > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# macro clock pins onto the nearest ungated leaf
+set leaves [ungated_leaf_nets [[$block findBTerm $clock_port] getNet]]
+foreach entry $macro_pins {
+    lassign $entry inst pin old_net
+    lassign [[$inst findITerm $pin] getAvgXY] - x y
+    set best ""
+    set best_distance 0
+    foreach net $leaves {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    [$inst findITerm $pin] connect $best
+    puts [format "cts: %s/%s on %s, driver %.1f um away" [$inst getName] $pin [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# port budgets against the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+set stage 3_1_tree
+source $::env(FLOW_DIR)/common/report.tcl
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+set stage 3_cts
+source $::env(FLOW_DIR)/common/report.tcl
+
+source $::env(FLOW_DIR)/common/save.tcl

@@ -1,0 +1,35 @@
+# lsq_bank routing: global route, repair on its wires, detailed route on M2-M6 under the M6 reserve
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/bank/settings.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# Global routing stops here with an error if overflow remains.
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set stage 4_1_global_route
+source $::env(FLOW_DIR)/common/report.tcl
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set stage 4_2_repair
+source $::env(FLOW_DIR)/common/report.tcl
+
+# detailed route
+detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
+    -output_drc $::env(REPORT_DIR)/4_route_drc.rpt -verbose 1
+
+puts "route: [check_antennas -report_file $::env(REPORT_DIR)/4_route_antenna.rpt] antenna violations"
+
+source $::env(FLOW_DIR)/common/save.tcl
