@@ -38,3 +38,13 @@ The record of each run is the file named in the first column.
      - 0 (trial global route)
      - not run
      - 4,846 cells, 55% of the core
+   * - top_first_placement.rst
+     - aed9211
+     - lsq_top
+     - placement
+     - -4.2
+     - -7.3
+     - +19.2
+     - 0 (estimate)
+     - not run
+     - 78,398 with banks, 79% of the die
