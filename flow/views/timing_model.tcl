@@ -19,7 +19,21 @@ if {$direct_sinks > 16} {
     puts "views: clock tree found, propagated clock"
 }
 
-estimate_parasitics -placement
+# A routed bank is timed on its extracted wires, a placed one on estimates.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    puts "views: routed database, extracted parasitics"
+} else {
+    estimate_parasitics -placement
+    puts "views: placed database, estimated parasitics"
+}
 
 write_timing_model -library_name lsq_bank_$::env(CORNER) -cell_name lsq_bank $::env(LIB_FILE)
 puts "views: $::env(CORNER) view written to $::env(LIB_FILE)"

@@ -1,7 +1,7 @@
 # lsq_bank hand-off views: LEF abstract and one Liberty view per corner
 #
 #   make bank-views
-#   make bank-views BANK_VIEW_SOURCE=build/lsq_bank/1_floorplan.odb
+#   make bank-views BANK_VIEW_SOURCE=build/lsq_bank/3_cts.odb
 
 ifndef PNR_TOOL
 include tools/tools.mk
@@ -13,7 +13,8 @@ ifndef content_sum
 include flow/common/stages.mk
 endif
 
-BANK_VIEW_SOURCE ?= build/lsq_bank/2_place.odb
+# The top is built on the routed bank's views.
+BANK_VIEW_SOURCE ?= build/lsq_bank/final/lsq_bank.odb
 BANK_VIEW_DIR    ?= build/lsq_bank/views
 BANK_VIEW_SDC    ?= flow/constraints/lsq_bank.sdc
 
@@ -32,7 +33,7 @@ view_libs_typical := $(call asap7_libs,TT,LVT RVT SLVT)
 
 $(BANK_VIEW_DIR)/views.sum: $(BANK_VIEW_SOURCE) FORCE
 	$(call content_sum,$(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(MACRO_LIBS) \
-	    flow/views/abstract.tcl flow/views/timing_model.tcl,$(view_libs_slow) $(view_libs_fast) $(view_libs_typical))
+	    flow/views/abstract.tcl flow/views/timing_model.tcl,$(view_libs_slow) $(view_libs_fast) $(view_libs_typical) $(RCX_RULES))
 
 $(VIEW_SDC_FILE): $(BANK_VIEW_DIR)/views.sum
 	grep -v '^ *set_driving_cell' $(BANK_VIEW_SDC) > $@
@@ -45,7 +46,7 @@ $(BANK_LEF): $(BANK_VIEW_DIR)/views.sum
 
 $(BANK_VIEW_DIR)/lsq_bank_%.lib: $(VIEW_SDC_FILE)
 	CORNER=$* CORNER_LIB_FILES="$(view_libs_$*)" MACRO_LIBS="$(MACRO_LIBS)" \
-	BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) SDC_FILE=$(VIEW_SDC_FILE) SET_RC_TCL=$(SET_RC_TCL) \
+	BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) SDC_FILE=$(VIEW_SDC_FILE) SET_RC_TCL=$(SET_RC_TCL) RCX_RULES=$(RCX_RULES) \
 	CLOCK_PORT=core_clk LIB_FILE=$@ \
 	    $(call pnr,flow/views/timing_model.tcl,$(BANK_VIEW_DIR)/timing_$*.log) \
 	    || { tail -20 $(BANK_VIEW_DIR)/timing_$*.log; exit 1; }
