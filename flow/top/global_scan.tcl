@@ -7,6 +7,8 @@ source $::env(FLOW_DIR)/top/settings.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source $::env(FLOW_DIR)/top/port_regions.tcl
+
 global_placement -skip_io -density $place_density
 
 # The top's flops lie in the spine, so the chains turn in bands of a quarter of its height.

@@ -3,12 +3,6 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 
-# Placement works for the functional mode. With scan_en and test_mode free, the ring
-# ports are timed from core_clk through the test clock mux, and the banks' scan enables
-# at the core period, paths that never occur and that would draw every repair.
-# Later stages read the flow's constraints alone, so that shift paths get hold repair.
-read_sdc $::env(FUNC_SDC_FILE)
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -40,6 +40,8 @@ set clock_layers      M4-M7
 
 # placement
 set place_density     0.60
+# West and East port registers stay within this distance of their end of the spine
+set port_region_depth 20.0
 
 # scan
 set scan_chains       4

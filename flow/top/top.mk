@@ -36,10 +36,11 @@ TOP_BLOCK_LIBS := $(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_slow.lib
 
 TOP_SYNTH_DIR := $(TOP_DIR)/synth
 TOP_NETLIST   := $(TOP_SYNTH_DIR)/lsq_top.v
-TOP_FLOW      := flow/top/settings.tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan.tcl
+TOP_LAYOUT_SDC ?= flow/top/layout.sdc
+TOP_FLOW      := flow/top/settings.tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan.tcl $(TOP_LAYOUT_SDC)
 
 # environment of every layout stage
-top_layout_env = FLOW_DIR=flow DESIGN=lsq_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+top_layout_env = FLOW_DIR=flow DESIGN=lsq_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LAYOUT_SDC=$(TOP_LAYOUT_SDC) \
     TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" \
     SLOW_LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIBS="$(TOP_BLOCK_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
     SCAN_FLOP_MAP="$(SCAN_FLOP_MAP)" PLACE_SITE=$(PLACE_SITE) TAP_CELL_NAME=$(TAP_CELL_NAME) \
@@ -80,23 +81,25 @@ top-floorplan: $(TOP_DIR)/1_floorplan.odb
 
 # first global placement, scan stitching by location, pins again
 $(TOP_DIR)/2_1_global_scan.sum: $(TOP_DIR)/1_floorplan.odb FORCE
-	$(call content_sum,$(TOP_DIR)/1_floorplan.odb $(TOP_FLOW) flow/top/global_scan.tcl flow/top/pins.tcl,)
+	$(call content_sum,$(TOP_DIR)/1_floorplan.odb $(TOP_FLOW) flow/top/global_scan.tcl flow/top/port_regions.tcl \
+	    flow/top/pins.tcl,)
 
 $(TOP_DIR)/2_1_global_scan.odb: $(TOP_DIR)/2_1_global_scan.sum
 	$(top_layout_env) IN_DB=$(TOP_DIR)/1_floorplan.odb OUT_DB=$@ \
 	    $(call pnr,flow/top/global_scan.tcl,$(TOP_DIR)/2_1_global_scan.log) \
 	    || { tail -20 $(TOP_DIR)/2_1_global_scan.log; exit 1; }
-	grep '^scan:' $(TOP_DIR)/2_1_global_scan.log
+	grep -E '^(regions|scan):' $(TOP_DIR)/2_1_global_scan.log
 
 # timing-driven global placement, repair, legal placement
 $(TOP_DIR)/2_place.sum: $(TOP_DIR)/2_1_global_scan.odb FORCE
-	$(call content_sum,$(TOP_DIR)/2_1_global_scan.odb $(TOP_FLOW) $(TOP_FUNC_SDC) \
+	$(call content_sum,$(TOP_DIR)/2_1_global_scan.odb $(TOP_FLOW) \
 	    flow/top/place.tcl flow/top/report.tcl flow/common/report.tcl,)
 
 $(TOP_DIR)/2_place.odb: $(TOP_DIR)/2_place.sum
-	$(top_layout_env) FUNC_SDC_FILE=$(TOP_FUNC_SDC) IN_DB=$(TOP_DIR)/2_1_global_scan.odb OUT_DB=$@ \
+	$(top_layout_env) IN_DB=$(TOP_DIR)/2_1_global_scan.odb OUT_DB=$@ \
 	    $(call pnr,flow/top/place.tcl,$(TOP_DIR)/2_place.log) \
 	    || { tail -20 $(TOP_DIR)/2_place.log; exit 1; }
+	tclsh flow/macros/check_shapes.tcl $(TOP_DIR)/2_place.def
 	head -4 $(TOP_DIR)/reports/2_place.rpt
 	head -10 $(TOP_DIR)/reports/2_place_func.rpt
 	grep -i 'overflow' $(TOP_DIR)/2_place.log | tail -3
