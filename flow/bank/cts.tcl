@@ -53,29 +53,44 @@ proc ungated_leaf_nets {clock_net} {
     return $leaves
 }
 
-# macro clock pins onto the nearest ungated leaf
+# Each macro gets a leaf buffer of its own beside its clock pins, driven by the net that
+# feeds the nearest ungated leaf. Hung on that leaf itself, the macros' long pin wires
+# slowed the edges at its registers past the clock slew limit.
+set dbu [$block getDbUnitsPerMicron]
 set leaves [ungated_leaf_nets [[$block findBTerm $clock_port] getNet]]
-foreach entry $macro_pins {
-    lassign $entry inst pin old_net
-    lassign [[$inst findITerm $pin] getAvgXY] - x y
-    set best ""
-    set best_distance 0
+foreach inst [lsort -unique [lmap entry $macro_pins {lindex $entry 0}]] {
+    lassign [[$inst findITerm [lindex $macro_clock_pins 0]] getAvgXY] - x y
+    set nearest ""
+    set nearest_distance 0
     foreach net $leaves {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 lassign [[$iterm getInst] getLocation] driver_x driver_y
                 set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest [$iterm getInst]
+                    set nearest_distance $distance
                 }
             }
         }
     }
-    [$inst findITerm $pin] connect $best
-    puts [format "cts: %s/%s on %s, driver %.1f um away" [$inst getName] $pin [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set parent [[$nearest findITerm A] getNet]
+    set suffix [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$suffix]
+    set net [odb::dbNet_create $block clknet_macro_$suffix]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $macro_clock_pins {
+        [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation [expr {[[$inst getBBox] xMin] - round(([lindex $macro_halo 0] + 1.0) * $dbu)}] \
+        [expr {$y - $y % round(0.27 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked by %s from %s, %.1f um from the leaf" [$inst getName] [$buffer getName] \
+        [$parent getName] [expr {$nearest_distance / double($dbu)}]]
 }
+detailed_placement
 
 # port budgets against the tree's mean arrival
 set ::clock_tree_built 1

@@ -14,6 +14,6 @@ source $::env(FLOW_DIR)/common/save.tcl
 drt::check_drc -output_file $::env(REPORT_DIR)/5_final_drc.rpt
 puts "final: [check_antennas -report_file $::env(REPORT_DIR)/5_final_antenna.rpt] antenna violations"
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set stage 5_final
 source $::env(FLOW_DIR)/common/report.tcl
