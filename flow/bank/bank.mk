@@ -153,6 +153,18 @@ $(BANK_DIR)/reports/final.png: $(BANK_DIR)/5_final.odb flow/common/picture.tcl
 	    $(call view,flow/common/picture.tcl,$(BANK_DIR)/reports/final_picture.log) \
 	    || { tail -20 $(BANK_DIR)/reports/final_picture.log; exit 1; }
 
+# ECO on the routed database: repair on extracted wires, reroute of the touched nets
+$(BANK_DIR)/6_eco.sum: $(BANK_DIR)/5_final.odb FORCE
+	$(call content_sum,$(BANK_DIR)/5_final.odb $(BANK_FLOW) flow/bank/eco.tcl flow/common/report.tcl,$(FAST_LIB_FILES) $(FILL_CELLS))
+
+$(BANK_DIR)/6_eco.odb: $(BANK_DIR)/6_eco.sum
+	@echo "ECO: log in $(BANK_DIR)/6_eco.log"
+	@$(bank_timed_env) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) IN_DB=$(BANK_DIR)/5_final.odb OUT_DB=$@ \
+	    $(call pnr,flow/bank/eco.tcl,$(BANK_DIR)/6_eco.log) \
+	    || { tail -20 $(BANK_DIR)/6_eco.log; exit 1; }
+	@grep '^eco:' $(BANK_DIR)/6_eco.log
+	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/6_eco.rpt
+
 bank-synth: $(BANK_NETLIST)
 bank-floorplan: $(BANK_DIR)/1_floorplan.odb
 bank-place: $(BANK_DIR)/2_place.odb
@@ -161,4 +173,5 @@ bank-cts: $(BANK_DIR)/3_cts.odb
 bank-route: $(BANK_DIR)/5_final.odb $(BANK_FINAL_DIR)/lsq_bank.gds
 bank-gds: $(BANK_FINAL_DIR)/lsq_bank.gds
 bank-final-picture: $(BANK_DIR)/reports/final.png
-.PHONY: bank-synth bank-floorplan bank-place bank-picture bank-cts bank-route bank-gds bank-final-picture
+bank-eco: $(BANK_DIR)/6_eco.odb
+.PHONY: bank-synth bank-floorplan bank-place bank-picture bank-cts bank-route bank-gds bank-final-picture bank-eco

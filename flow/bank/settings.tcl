@@ -55,6 +55,10 @@ set route_adjustment 0.20
 set route_bottom     M2
 set route_top        M6
 
+# ECO repair on extracted wires (ps)
+set eco_setup_margin 5
+set eco_hold_margin  5
+
 # scan
 set scan_chains      8
 set scan_in_port     scan_in
