@@ -1,0 +1,81 @@
+# Project checks: scan shift through the laid-out levels
+#
+#   make scan-shift-lsq_bank | scan-shift-lsq_top
+#   make checks-bad-inputs    every check on a bad input, which it must fail
+#
+# The checks take the layouts as they stand and never rebuild them: run the flow first.
+
+ifndef PNR_TOOL
+include tools/tools.mk
+endif
+ifndef TECH_LEF
+include flow/common/asap7.mk
+endif
+ifndef BANK_NETLIST
+include flow/bank/bank.mk
+endif
+ifndef TOP_NETLIST
+include flow/top/top.mk
+endif
+include tools/sim.mk
+
+CHECK_DIR     := build/checks
+CHECK_THREADS ?= 4
+$(CHECK_DIR)/%: THREADS = $(CHECK_THREADS)
+
+# The last layout of each level: the final database, else the placed one.
+CHECK_BANK_DEF ?= $(firstword $(wildcard $(BANK_DIR)/final/lsq_bank.def) $(BANK_DIR)/2_place.def)
+CHECK_TOP_DEF  ?= $(firstword $(wildcard $(TOP_DIR)/final/lsq_top.def) $(TOP_DIR)/2_place.def)
+
+CHECK_CELL_MODELS := $(CHECK_DIR)/cells.v
+
+$(CHECK_CELL_MODELS): flow/checks/cell_models.tcl
+	mkdir -p $(@D)
+	tclsh flow/checks/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $@
+
+# netlist of each laid-out level and the path of every chain in it
+check_netlist_env = TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out
+
+$(CHECK_DIR)/lsq_bank/chains.txt: $(CHECK_BANK_DEF) flow/checks/stitched_netlist.tcl
+	mkdir -p $(@D)
+	$(check_netlist_env) MACRO_LEFS="$(MACRO_LEFS)" DEF_FILE=$< NETLIST_OUT=$(@D)/lsq_bank.v CHAINS_OUT=$@ \
+	    $(call view,flow/checks/stitched_netlist.tcl,$(@D)/netlist.log) || { tail -20 $(@D)/netlist.log; exit 1; }
+	@echo "layout: $<"
+	@grep -E '^(chains|netlist):' $(@D)/netlist.log
+
+# The bank's Liberty view gives its pins as buses, as the bank's own netlist has them.
+$(CHECK_DIR)/lsq_top/chains.txt: $(CHECK_TOP_DEF) flow/checks/stitched_netlist.tcl
+	mkdir -p $(@D)
+	$(check_netlist_env) MACRO_LEFS="$(MACRO_LEFS) $(BANK_LEF)" LIB_FILES=$(BANK_VIEW_DIR)/lsq_bank_slow.lib \
+	DEF_FILE=$< NETLIST_OUT=$(@D)/lsq_top.v CHAINS_OUT=$@ \
+	    $(call view,flow/checks/stitched_netlist.tcl,$(@D)/netlist.log) || { tail -20 $(@D)/netlist.log; exit 1; }
+	@echo "layout: $<"
+	@grep -E '^(chains|netlist):' $(@D)/netlist.log
+
+# Scan shift: $(call scan_shift,NETLISTS,DEFINES,CHAINS,BLOCK_CHAINS,LOG)
+scan_shift = bound=$$(tclsh flow/checks/scan_shift.tcl bound $(3) $(4)) || { echo "$$bound"; exit 1; }; \
+    $(call check_sim_gates,scan_shift_tb,flow/checks/scan_shift_tb.sv $(1),$(CHECK_CELL_MODELS),$(2),+max_length=$$bound) \
+        > $(5) 2>&1; simulation=$$?; \
+    grep -q '^scan shift:' $(5) || tail -5 $(5); \
+    tclsh flow/checks/scan_shift.tcl check $(5) $(3) $(4) && [ $$simulation -eq 0 ]
+
+scan-shift-lsq_bank: $(CHECK_DIR)/lsq_bank/chains.txt $(CHECK_CELL_MODELS) $(SIM_MACRO_MODELS)
+	$(call scan_shift,$(CHECK_DIR)/lsq_bank/lsq_bank.v,,$<,,$(CHECK_DIR)/lsq_bank/scan_shift.log)
+
+# The top runs with the banks as their own netlists.
+scan-shift-lsq_top: $(CHECK_DIR)/lsq_top/chains.txt $(CHECK_DIR)/lsq_bank/chains.txt $(CHECK_CELL_MODELS) $(SIM_MACRO_MODELS)
+	$(call scan_shift,$(CHECK_DIR)/lsq_top/lsq_top.v $(CHECK_DIR)/lsq_bank/lsq_bank.v,SCAN_LEVEL_TOP, \
+	    $<,$(CHECK_DIR)/lsq_bank/chains.txt,$(CHECK_DIR)/lsq_top/scan_shift.log)
+
+# The bank's netlist with the scan input of its 1000th scan flop tied to scan_en.
+scan-shift-lsq_bank-fails: $(CHECK_DIR)/lsq_bank/chains.txt $(CHECK_CELL_MODELS) $(SIM_MACRO_MODELS)
+	mkdir -p $(CHECK_DIR)/bad
+	awk '/\.SI\(/ && ++count == 1000 { sub(/\.SI\([^)]*\)/, ".SI(scan_en)"); tied = 1 } { print } END { exit !tied }' \
+	    $(CHECK_DIR)/lsq_bank/lsq_bank.v > $(CHECK_DIR)/bad/lsq_bank_tied_scan_input.v
+	if $(call scan_shift,$(CHECK_DIR)/bad/lsq_bank_tied_scan_input.v,,$<,,$(CHECK_DIR)/bad/scan_shift.log); then \
+	    echo "scan shift passed a netlist with a tied scan input"; exit 1; fi
+	@echo "scan shift failed on the tied scan input, as it must"
+
+checks-bad-inputs: scan-shift-lsq_bank-fails
+
+.PHONY: scan-shift-lsq_bank scan-shift-lsq_top scan-shift-lsq_bank-fails checks-bad-inputs
