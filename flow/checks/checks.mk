@@ -1,6 +1,6 @@
-# Project checks: scan shift through the laid-out levels
+# Project checks: scan shift through the laid-out levels, reset from an unknown state
 #
-#   make scan-shift-lsq_bank | scan-shift-lsq_top
+#   make scan-shift-lsq_bank | scan-shift-lsq_top | reset-x
 #   make checks-bad-inputs    every check on a bad input, which it must fail
 #
 # The checks take the layouts as they stand and never rebuild them: run the flow first.
@@ -26,6 +26,7 @@ $(CHECK_DIR)/%: THREADS = $(CHECK_THREADS)
 # The last layout of each level: the final database, else the placed one.
 CHECK_BANK_DEF ?= $(firstword $(wildcard $(BANK_DIR)/final/lsq_bank.def) $(BANK_DIR)/2_place.def)
 CHECK_TOP_DEF  ?= $(firstword $(wildcard $(TOP_DIR)/final/lsq_top.def) $(TOP_DIR)/2_place.def)
+CHECK_TOP_RTL  := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 
 CHECK_CELL_MODELS := $(CHECK_DIR)/cells.v
 
@@ -76,6 +77,36 @@ scan-shift-lsq_bank-fails: $(CHECK_DIR)/lsq_bank/chains.txt $(CHECK_CELL_MODELS)
 	    echo "scan shift passed a netlist with a tied scan input"; exit 1; fi
 	@echo "scan shift failed on the tied scan input, as it must"
 
-checks-bad-inputs: scan-shift-lsq_bank-fails
+# Reset from an unknown state: the RTL of the top, and the bank's synthesized netlist.
+# $(call reset_x,LOG,SIMULATION)
+reset_x = $(2) > $(1) 2>&1; status=$$?; grep -E '^(unknown|reset from unknown)' $(1) | head -25; \
+    grep -q '^reset from unknown' $(1) || tail -5 $(1); \
+    grep -q '^reset from unknown: .* known after reset' $(1) && [ $$status -eq 0 ]
 
-.PHONY: scan-shift-lsq_bank scan-shift-lsq_top scan-shift-lsq_bank-fails checks-bad-inputs
+reset-x-lsq_top: $(SIM_MACRO_MODELS)
+	mkdir -p $(CHECK_DIR)/reset_x
+	$(call reset_x,$(CHECK_DIR)/reset_x/lsq_top_rtl.log,$(call check_sim_rtl,reset_x_tb,flow/checks/reset_x_tb.sv $(CHECK_TOP_RTL)))
+
+reset-x-lsq_bank: $(CHECK_CELL_MODELS) $(SIM_MACRO_MODELS)
+	test -f $(BANK_NETLIST) || { echo "reset-x: no synthesized bank netlist $(BANK_NETLIST)"; exit 1; }
+	mkdir -p $(CHECK_DIR)/reset_x
+	$(call reset_x,$(CHECK_DIR)/reset_x/lsq_bank_netlist.log, \
+	    $(call check_sim_gates,reset_x_tb,flow/checks/reset_x_tb.sv $(BANK_NETLIST),$(CHECK_CELL_MODELS),RESET_LEVEL_BANK))
+
+reset-x: reset-x-lsq_top reset-x-lsq_bank
+
+# An RTL copy whose flush_valid register keeps its unknown value through reset.
+reset-x-fails: $(SIM_MACRO_MODELS)
+	mkdir -p $(CHECK_DIR)/bad
+	sed 's/flush_valid <= 1.b0;/flush_valid <= flush_valid;/' rtl/lsq_return.sv > $(CHECK_DIR)/bad/lsq_return.sv
+	if cmp -s rtl/lsq_return.sv $(CHECK_DIR)/bad/lsq_return.sv; then echo "reset-x-fails: no reset of flush_valid found"; exit 1; fi
+	if $(call reset_x,$(CHECK_DIR)/bad/reset_x.log,$(call check_sim_rtl,reset_x_tb,flow/checks/reset_x_tb.sv \
+	    $(patsubst rtl/lsq_return.sv,$(CHECK_DIR)/bad/lsq_return.sv,$(CHECK_TOP_RTL)))); then \
+	    echo "reset-x passed an undriven flush_valid"; exit 1; fi
+	grep -q '^unknown flush_valid' $(CHECK_DIR)/bad/reset_x.log
+	@echo "reset-x failed on the undriven flush_valid, as it must"
+
+checks-bad-inputs: scan-shift-lsq_bank-fails reset-x-fails
+
+.PHONY: scan-shift-lsq_bank scan-shift-lsq_top scan-shift-lsq_bank-fails reset-x reset-x-lsq_top reset-x-lsq_bank \
+    reset-x-fails checks-bad-inputs
