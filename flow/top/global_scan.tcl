@@ -20,6 +20,60 @@ if {$longest > 1.1 * $shortest} {
     error "scan: chain lengths $shortest to $longest differ by more than 10%"
 }
 
+# The ring node's registers run on ring_clk in the functional mode, where the path from a
+# scan input port to the first register of a chain is timed on core_clk. No chain starts
+# on one: the chain's first core_clk register is moved to its front.
+set ring_clock_net [[[$block findInst $ring_clock_mux] findITerm Y] getNet]
+proc chain_registers {port} {
+    set registers {}
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $registers
+        }
+        lappend registers $next
+        set net [[$next findITerm QN] getNet]
+    }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set registers [chain_registers "$scan_in_port\[$chain\]"]
+    set moved 0
+    foreach inst $registers {
+        if {[[$inst findITerm CLK] getNet] ne $ring_clock_net} {
+            break
+        }
+        incr moved
+    }
+    if {$moved == 0} {
+        continue
+    }
+    set first [lindex $registers 0]
+    set core [lindex $registers $moved]
+    set before [lindex $registers [expr {$moved - 1}]]
+    set port_net [[$first findITerm SI] getNet]
+    set core_input [[$core findITerm SI] getNet]
+    set core_output [[$core findITerm QN] getNet]
+    set after [lindex $registers [expr {$moved + 1}]]
+    [$core findITerm SI] connect $port_net
+    [$first findITerm SI] connect $core_output
+    if {$after ne ""} {
+        [$after findITerm SI] connect $core_input
+    } else {
+        foreach iterm [$core_output getITerms] {
+            if {[[$iterm getInst] getName] eq "scan_out_buffer_${scan_out_port}_$chain"} {
+                $iterm connect $core_input
+            }
+        }
+    }
+    puts "scan: chain $chain starts on [$core getName], ahead of $moved ring_clk registers"
+}
+
 # A chain that ended on a synchronizer's first stage would shift a metastable value out.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set buffer [$block findInst "scan_out_buffer_${scan_out_port}_$chain"]

@@ -14,8 +14,10 @@ set tap_distance      25
 set side_pin_layers   {M4 M6}
 set edge_pin_layer    M7
 set pin_spacing       0.128
-# North and South pins share a window over the middle of the die
+# North pins share a window over the middle of the die. The South window spans the
+# middle three quarters, so that each bank column's scan ports lie below that column.
 set edge_pin_window   120.0
+set south_pin_window  300.0
 set west_ports        {ld0_* ld1_* st_* sd_* res0_* res1_*}
 set east_ports        {snp_* drn_* ack_*}
 set north_ports       {rob_* fence_* flush_*}
@@ -34,14 +36,36 @@ set mesh_strap_pitch  25.0
 set m6_m7_cut_pitch   0.078
 set m8_m9_cut_pitch   0.114
 
-# routing
+# routing: signals on M2-M7, M8 and M9 for power alone
 set signal_layers     M2-M7
 set clock_layers      M4-M7
+set route_adjustment  0.20
+set route_bottom      M2
+set route_top         M7
 
 # placement
 set place_density     0.60
 # West and East port registers stay within this distance of their end of the spine
 set port_region_depth 20.0
+
+# clock tree: trunk from the North pin to one tap per bank column, register trees below
+set clock_port        core_clk
+set trunk_buffer      BUFx12f_ASAP7_75t_L
+set trunk_layers      M6-M7
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer   BUFx12f_ASAP7_75t_L
+set cts_wire_layer    M5
+set cts_max_skew      25
+set ring_clock_mux    u_ring_clock_mux.u_mux
+# Delay buffers in front of a column's tap or a bank's clock pin that comes early, until it
+# is within half a buffer's delay (ps) of its aim
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_steps 12
+set clock_tolerance   12
+
+# timing repair after the tree and at global route (ps)
+set setup_margin      10
+set hold_margin       10
 
 # scan
 set scan_chains       4

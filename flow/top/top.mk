@@ -1,7 +1,9 @@
-# lsq_top: synthesis with the banks as hardened blocks, floorplan and placement,
+# lsq_top: synthesis with the banks as hardened blocks, floorplan, placement, clock tree,
+# routing and ECO,
 # each stage saved under $(TOP_DIR)
 #
 #   make top-synth | top-floorplan | top-place | top-picture
+#   make top-cts | top-route | top-gds | top-final-picture | top-eco
 
 ifndef PNR_TOOL
 include tools/tools.mk
@@ -113,3 +115,90 @@ $(TOP_DIR)/reports/2_place.png: $(TOP_DIR)/2_place.odb flow/top/picture.tcl
 top-place: $(TOP_DIR)/2_place.odb
 top-picture: $(TOP_DIR)/reports/2_place.png
 .PHONY: top-place top-picture
+
+# Stages behind the clock tree time the slow and the fast corner, each with the bank's
+# view of that corner.
+top_timed_env = $(top_layout_env) MACRO_LIBS="$(MACRO_LIBS)" \
+    SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(BANK_VIEW_DIR)/lsq_bank_slow.lib" \
+    FAST_LIB_FILES="$(FAST_LIB_FILES) $(BANK_VIEW_DIR)/lsq_bank_fast.lib"
+TOP_TIMED_INPUTS := $(TOP_FLOW) $(BANK_VIEW_DIR)/lsq_bank_slow.lib $(BANK_VIEW_DIR)/lsq_bank_fast.lib flow/common/report.tcl
+
+# clock tree, setup and hold repair at the slow and the fast corner
+$(TOP_DIR)/3_cts.sum: $(TOP_DIR)/2_place.odb FORCE
+	$(call content_sum,$(TOP_DIR)/2_place.odb $(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/clock_report.tcl,$(FAST_LIB_FILES))
+
+$(TOP_DIR)/3_cts.odb: $(TOP_DIR)/3_cts.sum
+	$(top_timed_env) IN_DB=$(TOP_DIR)/2_place.odb OUT_DB=$@ \
+	    $(call pnr,flow/top/cts.tcl,$(TOP_DIR)/3_cts.log) \
+	    || { tail -20 $(TOP_DIR)/3_cts.log; exit 1; }
+	grep '^cts:' $(TOP_DIR)/3_cts.log
+	sed -n '1,/^Design area/p' $(TOP_DIR)/reports/3_cts.rpt
+
+top-cts: $(TOP_DIR)/3_cts.odb
+.PHONY: top-cts
+
+# global route, repair on its wires, detailed route
+$(TOP_DIR)/4_route.sum: $(TOP_DIR)/3_cts.odb FORCE
+	$(call content_sum,$(TOP_DIR)/3_cts.odb $(TOP_TIMED_INPUTS) flow/top/route.tcl,$(FAST_LIB_FILES))
+
+$(TOP_DIR)/4_route.odb: $(TOP_DIR)/4_route.sum
+	$(top_timed_env) IN_DB=$(TOP_DIR)/3_cts.odb OUT_DB=$@ \
+	    $(call pnr,flow/top/route.tcl,$(TOP_DIR)/4_route.log) \
+	    || { tail -20 $(TOP_DIR)/4_route.log; exit 1; }
+	grep '^route:' $(TOP_DIR)/4_route.log
+	sed -n '1,/^Design area/p' $(TOP_DIR)/reports/4_2_repair.rpt
+
+# fill, final database and DEF, timing on extracted wires
+TOP_FINAL_DIR := $(TOP_DIR)/final
+
+$(TOP_DIR)/5_final.sum: $(TOP_DIR)/4_route.odb FORCE
+	$(call content_sum,$(TOP_DIR)/4_route.odb $(TOP_TIMED_INPUTS) flow/top/final.tcl flow/top/clock_report.tcl, \
+	    $(FAST_LIB_FILES) $(FILL_CELLS))
+
+$(TOP_DIR)/5_final.odb: $(TOP_DIR)/5_final.sum
+	$(top_timed_env) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) IN_DB=$(TOP_DIR)/4_route.odb OUT_DB=$@ \
+	    $(call pnr,flow/top/final.tcl,$(TOP_DIR)/5_final.log) \
+	    || { tail -20 $(TOP_DIR)/5_final.log; exit 1; }
+	grep '^final:' $(TOP_DIR)/5_final.log
+	mkdir -p $(TOP_FINAL_DIR)
+	cp $(TOP_DIR)/5_final.odb $(TOP_FINAL_DIR)/lsq_top.odb
+	cp $(TOP_DIR)/5_final.def $(TOP_FINAL_DIR)/lsq_top.def
+	tclsh flow/macros/check_shapes.tcl $(TOP_FINAL_DIR)/lsq_top.def
+	sed -n '1,/^Design area/p' $(TOP_DIR)/reports/5_final.rpt
+
+# GDS: the kit's cells and the routed bank merged with the routed top
+BANK_GDS ?= build/lsq_bank/final/lsq_bank.gds
+
+$(TOP_FINAL_DIR)/lsq_top.gds: $(TOP_DIR)/5_final.odb $(BANK_GDS) flow/common/stream.py
+	$(KLAYOUT) -b -r flow/common/stream.py -rd design=lsq_top -rd def_file=$(TOP_FINAL_DIR)/lsq_top.def \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEFS) $(TOP_BLOCK_LEFS))" \
+	    -rd gds_files="$(SC_GDS) $(abspath $(BANK_GDS))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -rd out_file=$(@:.gds=.part.gds) > $(TOP_DIR)/reports/stream.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/reports/stream.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
+	grep '^stream:' $(TOP_DIR)/reports/stream.log
+
+# picture of the routed top
+$(TOP_DIR)/reports/final.png: $(TOP_DIR)/5_final.odb flow/top/picture.tcl
+	DEF_FILE=$(TOP_FINAL_DIR)/lsq_top.def IMAGE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" \
+	    $(call view,flow/top/picture.tcl,$(TOP_DIR)/reports/final_picture.log) \
+	    || { tail -20 $(TOP_DIR)/reports/final_picture.log; exit 1; }
+
+# ECO on the final database: repairs what extraction shows, and writes its database in any case
+$(TOP_DIR)/6_eco.sum: $(TOP_DIR)/5_final.odb FORCE
+	$(call content_sum,$(TOP_DIR)/5_final.odb $(TOP_TIMED_INPUTS) flow/top/eco.tcl flow/top/clock_report.tcl, \
+	    $(FAST_LIB_FILES) $(FILL_CELLS))
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.sum
+	$(top_timed_env) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) IN_DB=$(TOP_DIR)/5_final.odb OUT_DB=$@ \
+	    $(call pnr,flow/top/eco.tcl,$(TOP_DIR)/6_eco.log) \
+	    || { tail -20 $(TOP_DIR)/6_eco.log; exit 1; }
+	grep '^eco:' $(TOP_DIR)/6_eco.log
+	tclsh flow/macros/check_shapes.tcl $(TOP_DIR)/6_eco.def
+	sed -n '1,/^Design area/p' $(TOP_DIR)/reports/6_eco.rpt
+
+top-route: $(TOP_DIR)/5_final.odb $(TOP_FINAL_DIR)/lsq_top.gds
+top-gds: $(TOP_FINAL_DIR)/lsq_top.gds
+top-final-picture: $(TOP_DIR)/reports/final.png
+top-eco: $(TOP_DIR)/6_eco.odb
+.PHONY: top-route top-gds top-final-picture top-eco

@@ -1,0 +1,241 @@
+# lsq_top clock tree: core_clk down the middle channel to the spine's centre, a balanced trunk
+# to one tap per bank column, register trees below the taps, then repair at both corners
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# clock inputs of cells on a net, the sinks that the trunk hands on
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# banks by column, west to east
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [string match $bank_pattern [$inst getName]]} {
+        lappend banks [list $inst [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
+    }
+}
+set banks [lsort -integer -index 1 $banks]
+set columns {}
+foreach entry $banks {
+    lassign $entry inst x
+    if {$columns eq {} || abs($x - [lindex $columns end 0]) > [[$inst getBBox] dx] / 2} {
+        lappend columns [list $x {}]
+    }
+    lset columns end 1 [concat [lindex $columns end 1] [list $inst]]
+}
+if {[llength $columns] != $bank_columns} {
+    error "cts: [llength $columns] bank columns, $bank_columns expected"
+}
+
+set die [$block getDieArea]
+set spine_bottom [$die yMin]
+set spine_top [$die yMax]
+foreach entry $banks {
+    set box [[lindex $entry 0] getBBox]
+    if {[$box yMax] < ([$die yMin] + [$die yMax]) / 2} {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+}
+set trunk_y [microns [expr {($spine_bottom + $spine_top) / 2}]]
+set middle_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+
+set clock_net [[$block findBTerm $clock_port] getNet]
+
+# trunk: centre buffer at the spine's centre below the clock pin, one branch buffer for each
+# half of the die, and a tap buffer at each bank column
+set centre [insert_buffer -net [$clock_net getName] -buffer_cell $trunk_buffer \
+    -location [list $middle_x $trunk_y] -buffer_name clock_centre -net_name clock_centre]
+set centre_net [[$centre findITerm Y] getNet]
+
+set taps {}
+set tap_nets {}
+set half [expr {$bank_columns / 2}]
+foreach side {west east} first [list 0 $half] {
+    set column_xs [lmap column [lrange $columns $first [expr {$first + $half - 1}]] {microns [lindex $column 0]}]
+    set branch_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2.0}]
+    set loads {}
+    foreach iterm [net_sinks $centre_net] {
+        lassign [$iterm getAvgXY] - x y
+        if {($side eq "west") == ([microns $x] < $middle_x)} {
+            lappend loads [pin_name $iterm]
+        }
+    }
+    set branch [insert_buffer -load_pins $loads -buffer_cell $trunk_buffer \
+        -location [list $branch_x $trunk_y] -buffer_name clock_branch_$side -net_name clock_branch_$side]
+    set branch_net [[$branch findITerm Y] getNet]
+
+    for {set index 0} {$index < $half} {incr index} {
+        set column [expr {$first + $index}]
+        set tap_x [lindex $column_xs $index]
+        set loads {}
+        foreach iterm [net_sinks $branch_net] {
+            if {[$iterm getInst] eq $branch} {
+                continue
+            }
+            lassign [$iterm getAvgXY] - x y
+            set nearest 0
+            for {set other 1} {$other < $half} {incr other} {
+                if {abs([microns $x] - [lindex $column_xs $other]) < abs([microns $x] - [lindex $column_xs $nearest])} {
+                    set nearest $other
+                }
+            }
+            if {$nearest == $index} {
+                lappend loads [pin_name $iterm]
+            }
+        }
+        set tap [insert_buffer -load_pins $loads -buffer_cell $trunk_buffer \
+            -location [list $tap_x $trunk_y] -buffer_name clock_tap_$column -net_name clock_tap_$column]
+        lappend taps $tap
+        lappend tap_nets [[$tap findITerm Y] getNet]
+    }
+}
+
+set trunk_nets [list $clock_net $centre_net]
+foreach inst [$block getInsts] {
+    if {[string match clock_branch_* [$inst getName]]} {
+        lappend trunk_nets [[$inst findITerm Y] getNet]
+    }
+}
+foreach net $trunk_nets {
+    puts "cts: trunk net [$net getName], [llength [net_sinks $net]] loads"
+}
+
+# Trunk cells stay where they were put, and the trunk routes on its layers with double
+# width and spacing.
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(centre|branch_|tap_)} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $trunk_layers [$net getName]
+}
+
+# Trees behind the clock gates and the ring node's tree come first, so that the trees below
+# the taps are balanced against the time behind the gates. The tap trees also take the
+# banks' clock pins, at the bank's longest insertion delay ahead of the registers.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            lappend gated_nets $net
+        }
+    }
+}
+set ring_net [[[$block findInst $ring_clock_mux] findITerm Y] getNet]
+puts "cts: [llength $tap_nets] taps, [llength $gated_nets] gated nets, ring node net [$ring_net getName]"
+
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis -clk_nets [lmap net [concat $gated_nets [list $ring_net]] {$net getName}] \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set stage 3_0_tree
+source $::env(FLOW_DIR)/top/clock_report.tcl
+
+# One delay buffer in front of a clock pin, placed at the pin
+proc delay_clock_pin {pin} {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    lassign [$iterm getAvgXY] - x y
+    set name "clock_delay_[incr ::clock_delays]"
+    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $::clock_delay_buffer \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name]
+    set_dont_touch [get_cells [$buffer getName]]
+    estimate_parasitics -placement
+}
+set clock_delays 0
+
+proc tap_mean {tap} {
+    return [lindex [arrival_summary [lindex [tap_sinks $tap] 0] slow] 1]
+}
+
+# The tap trees differ in load, so a tap whose registers come early gets delay buffers in
+# front of it until it is within the tolerance of the latest tap.
+set latest [tcl::mathfunc::max {*}[lmap tap $taps {tap_mean $tap}]]
+foreach tap $taps {
+    for {set step 0} {$step < $clock_delay_steps} {incr step} {
+        set early [expr {$latest - [tap_mean $tap]}]
+        if {$early < $clock_tolerance} {
+            break
+        }
+        delay_clock_pin [$tap getName]/A
+    }
+    puts [format "cts: %s registers %.1f ps early after %d delay buffers" [$tap getName] $early $step]
+}
+
+# The plan aligns the bank's mean insertion delay, the midpoint of its view's shortest and
+# longest tree path, with the mean arrival at the registers of the same tap. A bank's
+# clock pin that comes early gets delay buffers in front of it.
+set slow_lib [lindex [lsearch -all -inline $::env(SLOW_LIB_FILES) *lsq_bank_slow.lib] 0]
+foreach tap $taps {
+    set mean [tap_mean $tap]
+    foreach pin [lindex [tap_sinks $tap] 1] {
+        for {set step 0} {$step < $clock_delay_steps} {incr step} {
+            set slew [get_property -object_type pin [get_pins $pin] slew_max_rise]
+            set early [expr {$mean - [bank_insertion $slow_lib $slew] - [pin_arrival $pin slow]}]
+            if {$early < $clock_tolerance} {
+                break
+            }
+            delay_clock_pin $pin
+        }
+        puts [format "cts: %s %.1f ps early after %d delay buffers" $pin $early $step]
+    }
+}
+
+# Repairs leave the trunk and the delay buffers as they are.
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(centre|branch_|tap_)} [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+detailed_placement
+
+estimate_parasitics -placement
+report_clock_skew
+set stage 3_1_tree
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/top/clock_report.tcl
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+set stage 3_cts
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/top/clock_report.tcl
+
+source $::env(FLOW_DIR)/common/save.tcl
