@@ -1,6 +1,7 @@
-# Project checks: scan shift through the laid-out levels, reset from an unknown state
+# Project checks: scan shift through the laid-out levels, reset from an unknown state,
+# equivalence of each level's last netlist to its RTL
 #
-#   make scan-shift-lsq_bank | scan-shift-lsq_top | reset-x
+#   make scan-shift-lsq_bank | scan-shift-lsq_top | reset-x | equiv-lsq_bank | equiv-lsq_top
 #   make checks-bad-inputs    every check on a bad input, which it must fail
 #
 # The checks take the layouts as they stand and never rebuild them: run the flow first.
@@ -18,6 +19,7 @@ ifndef TOP_NETLIST
 include flow/top/top.mk
 endif
 include tools/sim.mk
+include tools/equivalence.mk
 
 CHECK_DIR     := build/checks
 CHECK_THREADS ?= 4
@@ -106,7 +108,28 @@ reset-x-fails: $(SIM_MACRO_MODELS)
 	grep -q '^unknown flush_valid' $(CHECK_DIR)/bad/reset_x.log
 	@echo "reset-x failed on the undriven flush_valid, as it must"
 
-checks-bad-inputs: scan-shift-lsq_bank-fails reset-x-fails
+# Equivalence of each level's last netlist to its RTL. The banks are hardened blocks at
+# the top and are compared at their pins there.
+equiv-lsq_bank: $(CHECK_DIR)/lsq_bank/chains.txt
+	$(call equiv_check,$(CHECK_DIR)/equivalence/lsq_bank,lsq_bank,$(CHECK_DIR)/lsq_bank/lsq_bank.v,$(BANK_RTL), \
+	    $(SLOW_LIB_FILES) $(MACRO_LIBS),LQ_ENTRIES=$(BANK_LQ_ENTRIES),$(BANK_SYNTH_DIR)/stages,core_clk,scan_en=0,scan_out)
+
+equiv-lsq_top: $(CHECK_DIR)/lsq_top/chains.txt
+	$(call equiv_check,$(CHECK_DIR)/equivalence/lsq_top,lsq_top,$(CHECK_DIR)/lsq_top/lsq_top.v,$(TOP_RTL), \
+	    $(SLOW_LIB_FILES) $(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_slow.lib,,$(TOP_SYNTH_DIR)/stages, \
+	    core_clk ring_clk,scan_en=0,scan_out)
+
+# The bank's netlist with its first AND2 turned into an OR2.
+equiv-lsq_bank-fails: $(CHECK_DIR)/lsq_bank/chains.txt
+	mkdir -p $(CHECK_DIR)/bad
+	awk '!changed && /^ *AND2x2_ASAP7_75t_[A-Z]+ / { sub(/AND2x2/, "OR2x2"); changed = 1 } { print } END { exit !changed }' \
+	    $(CHECK_DIR)/lsq_bank/lsq_bank.v > $(CHECK_DIR)/bad/lsq_bank_or_for_and.v
+	( $(call equiv_check,$(CHECK_DIR)/bad/equivalence,lsq_bank,$(CHECK_DIR)/bad/lsq_bank_or_for_and.v,$(BANK_RTL), \
+	    $(SLOW_LIB_FILES) $(MACRO_LIBS),LQ_ENTRIES=$(BANK_LQ_ENTRIES),$(BANK_SYNTH_DIR)/stages,core_clk,scan_en=0,scan_out) ); \
+	    status=$$?; if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on a changed gate, not 1"; exit 1; fi
+	@echo "equivalence failed on the changed gate, as it must"
+
+checks-bad-inputs: scan-shift-lsq_bank-fails reset-x-fails equiv-lsq_bank-fails
 
 .PHONY: scan-shift-lsq_bank scan-shift-lsq_top scan-shift-lsq_bank-fails reset-x reset-x-lsq_top reset-x-lsq_bank \
-    reset-x-fails checks-bad-inputs
+    reset-x-fails equiv-lsq_bank equiv-lsq_top equiv-lsq_bank-fails checks-bad-inputs
