@@ -408,8 +408,8 @@ The block relies on these rules. A bench or a model that breaks them is outside 
   retire pointer has reached it, the ROB does not squash it until the L1 answers.
 * A squash never names a slot that the retire pointer has passed. The execute unit presents no squashed operation after
   the squash cycle.
-* Each ordering record is presented in program order, at least one cycle before the operation that it annotates and
-  before any younger memory operation.
+* Each ordering record is presented in program order, at least one cycle before the operation that it annotates,
+  before any younger memory operation, and before the retire pointer reaches its slot.
 * The L1 reads a load's data no earlier than the cycle after the load's transfer, and presents the snoop of a line no
   earlier than the cycle in which the line leaves it.
 * ``sd_be`` equals the store's byte mask, and ``sd_`` follows ``st_`` by at least one cycle.
