@@ -33,3 +33,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# The annotations at the West ports and two of the fence set bits are part of the interface but need no logic: every
+# ordering rule comes from the records on fence_ (Inshore-LSQ interface, Ordering records).
+[[allow]]
+what = "unread_input"
+names = ["ld0_lr", "ld1_lr", "ld0_acquire", "ld1_acquire", "st_acquire", "st_release"]
+reason = "informational annotations; the ROB presents every acquire and release as a record on fence_"
+
+[[allow]]
+what = "unread_input"
+names = ["fence_pred[1]", "fence_succ[0]"]
+reason = "a barrier is pushed only when every older load has retired, so R in the predecessor set is always met, and every barrier holds every younger drain, so W in the successor set changes nothing"
