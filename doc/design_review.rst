@@ -181,5 +181,18 @@ says whether the cover has been run and passed; "open" means it has not yet been
      - minor
      - The bank keeps its pins on its south edge and the lower row is mirrored instead.
      - the target check's bank_rows item (flow/checks/targets.tcl)
+   * - D3
+     - The plan counted one 130-bit drain bus in the spine. Responses from different banks can arrive in one cycle when
+       a bank's drain waits for its read port, so one shared bus would need an arbiter and a stall back into the banks.
+     - minor
+     - Each bank has its own drain-response bus, and the reorder slots in the top take them in order. The spine carries
+       about 8 x 128 response wires more than planned.
+     - top placement and routing (runs/)
+   * - D4
+     - The flush pick over eight banks did not fit in stage 6 with the spine wire (about 100 ps short at synthesis).
+     - minor
+     - Stage 6 registers the eight flush requests, and stage 7 picks the oldest and applies the squash kill. The flush
+       is still presented seven cycles after its transfer.
+     - ``test=violation``, ``test=squash``
 
 None of the covers above has been run yet on the full design; runs/ and the README record each run as it is made.

@@ -84,11 +84,13 @@ A load presented in cycle t gets its result presented in cycle t+7. Each stage e
    * - 6
      - t+5
      - spine
-     - AND-OR return of eight bank results onto two result buses; flush arbitration; West-end register
+     - AND-OR return of eight bank results onto two result buses; the eight flush requests registered; West-end
+       register
    * - 7
      - t+6
      - top, West edge
-     - result and flush port registers, presented in t+7
+     - flush pick (the oldest request), squash kill of results and flushes; result and flush port registers, presented
+       in t+7
 
 The plan's stage 1 put bank decode and arbitration in front of the port register. We moved them behind it into stage 2,
 so every input port goes straight into a register and the port budgets keep all their slack. Stage 2 then carries both
@@ -130,6 +132,8 @@ operation at the ROB head, so the head always makes progress.
 A bank sends at most one flush request a cycle: the oldest of its violation and load-load candidates (by the load age
 matrix), or a store that found the store queue full if that store is older. The PC hash is read from the payload macro
 in stage 4. The top presents the oldest of the eight banks' requests, seven cycles after the transfer that caused it.
+The pick compares every pair of requests by ROB distance in stage 7, because it did not fit with the spine wire in
+stage 6.
 
 Commit, drain and ordering
 --------------------------
@@ -154,7 +158,8 @@ a sequence number. A drain is issued from the head to its bank with one of 16 ta
 bank reads its oldest committed store that is not yet issued, which is the right one because a bank commits its
 stores in age order. The read port of the store-data macros gives forwarding priority, and a drain request that has
 waited four cycles takes it. Responses can therefore come back from different banks out of order, and the reorder
-slots put them back in order. The oldest response goes out on ``drn_`` once no sent, unacknowledged drain has the same
+slots put them back in order. Each bank has its own
+response bus to the top. The oldest response goes out on ``drn_`` once no sent, unacknowledged drain has the same
 line. The acknowledgement frees the tag and tells the bank to free the entry.
 
 Barriers
