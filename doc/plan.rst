@@ -208,8 +208,8 @@ Squash
 A squash in cycle s kills every uncommitted operation from the squashed slot on, in every queue and pipeline stage,
 including the request presented in cycle s. Results and flushes that would be presented in s+2 or later come out with
 valid low. A committed store and an atomic already pushed to the commit-order queue are never killed. The top kills
-requests in stage 2 and results in stages 6 and 7 (twice, with the squash delayed by a cycle, because the banks see it
-one cycle later). The banks kill entries and stages 3 to 5.
+requests in stage 2, and results and flushes in stage 7 against the squashes of the last three cycles, which covers
+whatever left a bank before the bank saw the squash. The banks kill entries and stages 3 to 5.
 
 Resets
 ------
