@@ -18,6 +18,9 @@ endif
 ifndef TOP_NETLIST
 include flow/top/top.mk
 endif
+ifndef content_sum
+include flow/common/stages.mk
+endif
 include tools/sim.mk
 include tools/equivalence.mk
 
@@ -25,9 +28,11 @@ CHECK_DIR     := build/checks
 CHECK_THREADS ?= 4
 $(CHECK_DIR)/%: THREADS = $(CHECK_THREADS)
 
-# The last layout of each level: the final database, else the placed one.
-CHECK_BANK_DEF ?= $(firstword $(wildcard $(BANK_DIR)/final/lsq_bank.def) $(BANK_DIR)/2_place.def)
-CHECK_TOP_DEF  ?= $(firstword $(wildcard $(TOP_DIR)/final/lsq_top.def) $(TOP_DIR)/2_place.def)
+# The last layout of each level through routing: the final database, else the last
+# stage built. An ECO database is checked by naming its DEF here.
+check_stages   = final/$(1).def 4_route.def 3_cts.def
+CHECK_BANK_DEF ?= $(firstword $(wildcard $(addprefix $(BANK_DIR)/,$(call check_stages,lsq_bank))) $(BANK_DIR)/2_place.def)
+CHECK_TOP_DEF  ?= $(firstword $(wildcard $(addprefix $(TOP_DIR)/,$(call check_stages,lsq_top))) $(TOP_DIR)/2_place.def)
 CHECK_TOP_RTL  := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 
 CHECK_CELL_MODELS := $(CHECK_DIR)/cells.v
@@ -39,20 +44,24 @@ $(CHECK_CELL_MODELS): flow/checks/cell_models.tcl
 # netlist of each laid-out level and the path of every chain in it
 check_netlist_env = TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out
 
-$(CHECK_DIR)/lsq_bank/chains.txt: $(CHECK_BANK_DEF) flow/checks/stitched_netlist.tcl
-	mkdir -p $(@D)
-	$(check_netlist_env) MACRO_LEFS="$(MACRO_LEFS)" DEF_FILE=$< NETLIST_OUT=$(@D)/lsq_bank.v CHAINS_OUT=$@ \
+$(CHECK_DIR)/lsq_bank/layout.sum: FORCE
+	$(call content_sum,$(CHECK_BANK_DEF),)
+
+$(CHECK_DIR)/lsq_bank/chains.txt: $(CHECK_DIR)/lsq_bank/layout.sum flow/checks/stitched_netlist.tcl
+	$(check_netlist_env) MACRO_LEFS="$(MACRO_LEFS)" DEF_FILE=$(CHECK_BANK_DEF) NETLIST_OUT=$(@D)/lsq_bank.v CHAINS_OUT=$@ \
 	    $(call view,flow/checks/stitched_netlist.tcl,$(@D)/netlist.log) || { tail -20 $(@D)/netlist.log; exit 1; }
-	@echo "layout: $<"
+	@echo "layout: $(CHECK_BANK_DEF)"
 	@grep -E '^(chains|netlist):' $(@D)/netlist.log
 
 # The bank's Liberty view gives its pins as buses, as the bank's own netlist has them.
-$(CHECK_DIR)/lsq_top/chains.txt: $(CHECK_TOP_DEF) flow/checks/stitched_netlist.tcl
-	mkdir -p $(@D)
+$(CHECK_DIR)/lsq_top/layout.sum: FORCE
+	$(call content_sum,$(CHECK_TOP_DEF),)
+
+$(CHECK_DIR)/lsq_top/chains.txt: $(CHECK_DIR)/lsq_top/layout.sum flow/checks/stitched_netlist.tcl
 	$(check_netlist_env) MACRO_LEFS="$(MACRO_LEFS) $(BANK_LEF)" LIB_FILES=$(BANK_VIEW_DIR)/lsq_bank_slow.lib \
-	DEF_FILE=$< NETLIST_OUT=$(@D)/lsq_top.v CHAINS_OUT=$@ \
+	DEF_FILE=$(CHECK_TOP_DEF) NETLIST_OUT=$(@D)/lsq_top.v CHAINS_OUT=$@ \
 	    $(call view,flow/checks/stitched_netlist.tcl,$(@D)/netlist.log) || { tail -20 $(@D)/netlist.log; exit 1; }
-	@echo "layout: $<"
+	@echo "layout: $(CHECK_TOP_DEF)"
 	@grep -E '^(chains|netlist):' $(@D)/netlist.log
 
 # Scan shift: $(call scan_shift,NETLISTS,DEFINES,CHAINS,BLOCK_CHAINS,LOG)

@@ -41,7 +41,7 @@ proc next_stop {net depth} {
     if {[llength $stops] == 1} {
         return [lindex $stops 0]
     }
-    if {$depth >= 8} {
+    if {$depth >= 64} {
         return {}
     }
     foreach iterm [$net getITerms] {
@@ -49,14 +49,14 @@ proc next_stop {net depth} {
             continue
         }
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName] - kind]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName] - kind]} {
             continue
         }
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 set stop [next_stop [$output getNet] [expr {$depth + 1}]]
                 if {$stop ne {}} {
-                    lset stop 2 [expr {[lindex $stop 2] + ($kind eq "INV")}]
+                    lset stop 2 [expr {[lindex $stop 2] + [string match *INV $kind]}]
                     return $stop
                 }
             }
