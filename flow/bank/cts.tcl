@@ -1,6 +1,7 @@
 # lsq_bank clock tree from the spine-edge clock pin, then setup and hold repair at both corners
 
 source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/bank/settings.tcl
 
 set block [ord::get_db_block]
@@ -91,6 +92,11 @@ foreach inst [lsort -unique [lmap entry $macro_pins {lindex $entry 0}]] {
         [$parent getName] [expr {$nearest_distance / double($dbu)}]]
 }
 detailed_placement
+
+# scan chains again, leaf by leaf
+set band [expr {[[$block getDieArea] dy] / double($dbu) / 16.0}]
+lassign [restitch_scan_chains_by_clock $scan_chains $scan_in_port $scan_out_port $band] lengths leaf_changes
+puts "cts: scan chain lengths $lengths, $leaf_changes links between leaves"
 
 # port budgets against the tree's mean arrival
 set ::clock_tree_built 1

@@ -160,3 +160,113 @@ proc serpentine {flops band direction} {
     lappend order {*}[expr {$flip ? [lreverse $row] : $row}]
     return $order
 }
+
+# Once the clock tree stands, each chain is stitched again with the flops of one leaf net
+# next to each other. A link between two leaves needs hold cells for the skew between them,
+# and most links between neighbours on one leaf need none. Chains keep their strips, ports
+# and output buffers; cells that fed scan inputs alone are removed.
+proc restitch_scan_chains_by_clock {chains in_port out_port band_height} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set band [expr {round($band_height * $dbu)}]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SI] eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+        [$inst findITerm SI] disconnect
+    }
+    set total [llength $flops]
+    set flops [lsort -integer -index 1 $flops]
+    set lengths {}
+    set leaf_changes 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $total / $chains}]
+        set last [expr {($chain + 1) * $total / $chains - 1}]
+        set strip [lrange $flops $first $last]
+        set middle [expr {[llength $strip] / 2}]
+        set by_location [concat \
+            [serpentine [lrange $strip 0 [expr {$middle - 1}]] $band increasing] \
+            [serpentine [lrange $strip $middle end] $band decreasing]]
+
+        # leaves in the order in which the chain first meets them
+        set groups [dict create]
+        foreach inst $by_location {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set order [concat {*}[dict values $groups]]
+        incr leaf_changes [expr {[dict size $groups] - 1}]
+
+        set previous [chain_head_net "$in_port\[$chain\]"]
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        set buffer [$block findInst "scan_out_buffer_[string map {[ _ ] {}} $out_port\[$chain\]]"]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $previous
+            }
+        }
+        lappend lengths [llength $order]
+    }
+    remove_unread_buffers
+    return [list $lengths $leaf_changes]
+}
+
+# The net that reaches the first scan input: the port's net, or the output of the buffer
+# chain that the port drives alone
+proc chain_head_net {port} {
+    set net [port_net $port]
+    while {1} {
+        set readers [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $readers] != 1} {
+            return $net
+        }
+        set inst [[lindex $readers 0] getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+
+# Buffers and inverters whose output nobody reads, and their nets, until none is left
+proc remove_unread_buffers {} {
+    set block [ord::get_db_block]
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+                    break
+                }
+                set readers [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+                if {$readers eq {}} {
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $net
+                    incr removed
+                }
+                break
+            }
+        }
+    }
+}
