@@ -117,6 +117,7 @@ $(BANK_DIR)/4_route.odb: $(BANK_DIR)/4_route.sum
 	    $(call pnr,flow/bank/route.tcl,$(BANK_DIR)/4_route.log) \
 	    || { tail -20 $(BANK_DIR)/4_route.log; exit 1; }
 	@grep '^route:' $(BANK_DIR)/4_route.log
+	@grep 'Number of violations' $(BANK_DIR)/4_route.log | tail -1 | sed 's/.*= */route: router violations left: /'
 	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/4_2_repair.rpt
 
 # fill, final database and DEF, timing on extracted wires
@@ -131,6 +132,7 @@ $(BANK_DIR)/5_final.odb: $(BANK_DIR)/5_final.sum
 	    $(call pnr,flow/bank/final.tcl,$(BANK_DIR)/5_final.log) \
 	    || { tail -20 $(BANK_DIR)/5_final.log; exit 1; }
 	@grep '^final:' $(BANK_DIR)/5_final.log
+	@grep -o 'check_drc: [0-9]* violations' $(BANK_DIR)/5_final.log | sed 's/^/final: /'
 	mkdir -p $(BANK_FINAL_DIR)
 	cp $(BANK_DIR)/5_final.odb $(BANK_FINAL_DIR)/lsq_bank.odb
 	cp $(BANK_DIR)/5_final.def $(BANK_FINAL_DIR)/lsq_bank.def
@@ -163,6 +165,7 @@ $(BANK_DIR)/6_eco.odb: $(BANK_DIR)/6_eco.sum
 	    $(call pnr,flow/bank/eco.tcl,$(BANK_DIR)/6_eco.log) \
 	    || { tail -20 $(BANK_DIR)/6_eco.log; exit 1; }
 	@grep '^eco:' $(BANK_DIR)/6_eco.log
+	@grep 'Number of violations' $(BANK_DIR)/6_eco.log | tail -1 | sed 's/.*= */eco: router violations left: /'
 	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/6_eco.rpt
 
 bank-synth: $(BANK_NETLIST)

@@ -8,15 +8,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # macro clock pins off the tree
-set macro_pins {}
+set macros {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} {
-        continue
-    }
-    foreach pin $macro_clock_pins {
-        set iterm [$inst findITerm $pin]
-        lappend macro_pins [list $inst $pin [$iterm getNet]]
-        $iterm disconnect
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros $inst
+        foreach pin $macro_clock_pins {
+            [$inst findITerm $pin] disconnect
+        }
     }
 }
 
@@ -24,42 +22,35 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
 
-# A leaf net is ungated when buffers alone lead from it back to the clock port.
-proc ungated_leaf_nets {clock_net} {
-    set leaves {}
-    set nets [list $clock_net]
-    while {$nets ne {}} {
-        set nets [lassign $nets net]
-        set flops 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-                incr flops
-            }
+# Leaf nets that buffers alone lead back to the clock port, so none behind a clock gate
+set leaves {}
+set nets [list [[$block findBTerm $clock_port] getNet]]
+while {$nets ne {}} {
+    set nets [lassign $nets net]
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
         }
-        if {$flops > 0} {
-            lappend leaves $net
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[string match SDF* $master]} {
+            incr flops
         }
     }
-    return $leaves
+    if {$flops > 0} {
+        lappend leaves $net
+    }
 }
 
 # Each macro gets a leaf buffer of its own beside its clock pins, driven by the net that
 # feeds the nearest ungated leaf. Hung on that leaf itself, the macros' long pin wires
 # slowed the edges at its registers past the clock slew limit.
 set dbu [$block getDbUnitsPerMicron]
-set leaves [ungated_leaf_nets [[$block findBTerm $clock_port] getNet]]
-foreach inst [lsort -unique [lmap entry $macro_pins {lindex $entry 0}]] {
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst $macros {
     lassign [[$inst findITerm [lindex $macro_clock_pins 0]] getAvgXY] - x y
     set nearest ""
     set nearest_distance 0
@@ -86,7 +77,7 @@ foreach inst [lsort -unique [lmap entry $macro_pins {lindex $entry 0}]] {
         [$inst findITerm $pin] connect $net
     }
     $buffer setLocation [expr {[[$inst getBBox] xMin] - round(([lindex $macro_halo 0] + 1.0) * $dbu)}] \
-        [expr {$y - $y % round(0.27 * $dbu)}]
+        [expr {$y - $y % $row_height}]
     $buffer setPlacementStatus PLACED
     puts [format "cts: %s clocked by %s from %s, %.1f um from the leaf" [$inst getName] [$buffer getName] \
         [$parent getName] [expr {$nearest_distance / double($dbu)}]]

@@ -57,5 +57,5 @@ if vias == 0:
     errors += 1
 
 merged.write(out_file)
-print(f"stream: {out_file}, {sum(1 for _ in merged.each_cell())} cells, {vias} via cells, {errors} errors")
+print(f"stream: {sum(1 for _ in merged.each_cell())} cells, {vias} via cells, {errors} errors")
 sys.exit(1 if errors else 0)
