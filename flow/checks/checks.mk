@@ -28,11 +28,13 @@ CHECK_DIR     := build/checks
 CHECK_THREADS ?= 4
 $(CHECK_DIR)/%: THREADS = $(CHECK_THREADS)
 
-# The last layout of each level through routing: the final database, else the last
-# stage built. An ECO database is checked by naming its DEF here.
-check_stages   = final/$(1).def 4_route.def 3_cts.def
-CHECK_BANK_DEF ?= $(firstword $(wildcard $(addprefix $(BANK_DIR)/,$(call check_stages,lsq_bank))) $(BANK_DIR)/2_place.def)
-CHECK_TOP_DEF  ?= $(firstword $(wildcard $(addprefix $(TOP_DIR)/,$(call check_stages,lsq_top))) $(TOP_DIR)/2_place.def)
+# The layout of each level written last, from placement to the final database, so that
+# a stage left over from an earlier synthesis is passed over. An ECO database is
+# checked by naming its DEF here.
+check_stages   = $(firstword $(shell ls -t $(wildcard $(addprefix $(1)/,2_place.def 3_cts.def 4_route.def final/$(2).def)) \
+    2>/dev/null) $(1)/2_place.def)
+CHECK_BANK_DEF ?= $(call check_stages,$(BANK_DIR),lsq_bank)
+CHECK_TOP_DEF  ?= $(call check_stages,$(TOP_DIR),lsq_top)
 CHECK_TOP_RTL  := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 
 CHECK_CELL_MODELS := $(CHECK_DIR)/cells.v
