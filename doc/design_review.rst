@@ -166,9 +166,9 @@ says whether the cover has been run and passed; "open" means it has not yet been
      - Found in the bank design: with ages counted from the previous retire pointer, a request in a slot that the
        pointer passes in the same cycle would be ordered wrongly.
      - minor
-     - Interface contract: no request names a slot that the pointer passes in that cycle. The bank asserts it, and a
-       retire step above 8.
-     - assertions in lsq_bank, seen to fire on both
+     - Interface contract: no request names a slot that the pointer passes in that cycle. The bench's ROB model keeps
+       it and fails on a retire step above 8.
+     - every bench run
    * - D1
      - Stage 1 of the plan put bank decode and same-bank arbitration in front of the port register, inside the
        390 ps input budget.
