@@ -19,6 +19,13 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 if {[llength $banks] != 2 * $bank_columns} {
     error "floorplan: [llength $banks] banks, [expr {2 * $bank_columns}] expected"
 }
+proc gcd {a b} {
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
+
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
@@ -41,14 +48,26 @@ if {$pin_y / $pin_count < $bank_height / 2.0} {
     set row_orientation {R0 MX}
 }
 
+# The bank's pins lie on its own M5 tracks. The banks therefore start on a common step of
+# the M5 pitch and the site width, where the top's M5 tracks meet their pins.
+set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+        set site_width [$site getWidth]
+    }
+}
+set grid_step [expr {$m5_pitch * $site_width / [gcd $m5_pitch $site_width] / double($dbu)}]
+set side_margin [expr {ceil($core_margin / $grid_step - 1e-9) * $grid_step}]
+
 # die
 set core_width [expr {$bank_columns * $bank_width + ($bank_columns - 1) * $channel_width}]
 set core_height [expr {2 * $bank_height + $spine_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $side_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+    -core_area [list $side_margin $core_margin [expr {$die_width - $side_margin}] [expr {$die_height - $core_margin}]]
 source $::env(MAKE_TRACKS)
 
 set spine_bottom [expr {$core_margin + $bank_height}]
@@ -61,7 +80,7 @@ set index 0
 foreach inst $banks {
     set row [expr {$index / $bank_columns}]
     set column [expr {$index % $bank_columns}]
-    set x [expr {$core_margin + $column * ($bank_width + $channel_width)}]
+    set x [expr {$side_margin + $column * ($bank_width + $channel_width)}]
     set y [expr {$row == 0 ? $core_margin : $spine_top}]
     set orientation [lindex $row_orientation $row]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

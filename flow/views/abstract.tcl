@@ -55,6 +55,38 @@ set tail [string range $text [expr {$obs_start + 1}] end]
 if {![regsub {(\n    LAYER M6 ;\n)(     RECT [^\n]*\n)+} $tail "\\1$rects" tail]} {
     error "abstract: no M6 obstruction in $::env(LEF_FILE)"
 }
+
+# The obstruction of a pin layer would also cover the pins, which the top's router can then
+# reach only through it. It starts behind the deepest pin instead, so that every pin is
+# entered straight from outside the die.
+set pin_layers [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box yMin] != [$die yMin]} {
+                error "abstract: pin [$bterm getName] is not on the south edge"
+            }
+            if {![dict exists $pin_layers $layer]} {
+                dict set pin_layers $layer 0
+            }
+            dict set pin_layers $layer [expr {max([dict get $pin_layers $layer], [$box yMax] - [$die yMin])}]
+        }
+    }
+}
+dict for {layer depth} $pin_layers {
+    set rect [format "     RECT  %.3f %.3f %.3f %.3f ;\n" \
+        [expr {[$die xMin] / double($dbu)}] [expr {([$die yMin] + $depth) / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    if {![regsub "(\n    LAYER $layer ;\n)(     RECT \[^\n\]*\n)+" $tail "\\1$rect" tail]} {
+        error "abstract: no $layer obstruction in $::env(LEF_FILE)"
+    }
+    puts [format "abstract: %s obstruction starts %.3f um behind the south edge, behind the pins" \
+        $layer [expr {$depth / double($dbu)}]]
+}
 set channel [open $::env(LEF_FILE) w]
 puts -nonewline $channel "$head$tail"
 close $channel
