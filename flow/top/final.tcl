@@ -1,0 +1,21 @@
+# lsq_top final database: fill, supply connections, router check, then timing on extracted wires
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+
+set block [ord::get_db_block]
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the router's patches.
+source $::env(FLOW_DIR)/common/save.tcl
+
+drt::check_drc -output_file $::env(REPORT_DIR)/5_final_drc.rpt
+puts "final: [check_antennas -report_file $::env(REPORT_DIR)/5_final_antenna.rpt] antenna violations"
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set stage 5_final
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/top/clock_report.tcl
