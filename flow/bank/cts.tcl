@@ -7,16 +7,23 @@ source $::env(FLOW_DIR)/bank/settings.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# macro clock pins off the tree
-set macros {}
+# Macro clock pins on the clock port's own net come off the tree. Pins behind a clock
+# gate stay where they are, and the tree reaches them through their gate.
+set clock_net [[$block findBTerm $clock_port] getNet]
+set macros [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        lappend macros $inst
-        foreach pin $macro_clock_pins {
-            [$inst findITerm $pin] disconnect
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq $clock_net} {
+            dict lappend macros $inst $pin
+            $iterm disconnect
         }
     }
 }
+puts "cts: [dict size $macros] macros with ungated clock pins"
 
 # tree
 set_wire_rc -clock -layer $cts_wire_layer
@@ -24,7 +31,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew
 
 # Leaf nets that buffers alone lead back to the clock port, so none behind a clock gate
 set leaves {}
-set nets [list [[$block findBTerm $clock_port] getNet]]
+set nets [list $clock_net]
 while {$nets ne {}} {
     set nets [lassign $nets net]
     set flops 0
@@ -50,8 +57,8 @@ while {$nets ne {}} {
 # slowed the edges at its registers past the clock slew limit.
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst $macros {
-    lassign [[$inst findITerm [lindex $macro_clock_pins 0]] getAvgXY] - x y
+dict for {inst pins} $macros {
+    lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] - x y
     set nearest ""
     set nearest_distance 0
     foreach net $leaves {
@@ -73,7 +80,7 @@ foreach inst $macros {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    foreach pin $macro_clock_pins {
+    foreach pin $pins {
         [$inst findITerm $pin] connect $net
     }
     $buffer setLocation [expr {[[$inst getBBox] xMin] - round(([lindex $macro_halo 0] + 1.0) * $dbu)}] \

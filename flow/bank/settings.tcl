@@ -42,8 +42,8 @@ set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer  BUFx12f_ASAP7_75t_L
 set cts_wire_layer   M5
 set cts_max_skew     25
-# The macros' clock pins stay off the tree while it is built, and are then clocked
-# from a leaf buffer of their own.
+# Macro clock pins driven straight from the clock port stay off the tree while it is
+# built, and are then clocked from a leaf buffer of their own.
 set macro_clock_pins {wclk rclk}
 
 # timing repair after the tree and at global route (ps)
