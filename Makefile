@@ -6,6 +6,7 @@ include flow/bank/bank.mk
 -include flow/views/views.mk
 -include flow/top/top.mk
 -include model/model.mk
+include flow/checks/checks.mk
 
 SIGNOFF ?= signoff
 LEVELS  := lsq_bank lsq_top
