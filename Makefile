@@ -53,9 +53,35 @@ targets-check-fails: $(BANK_DIR)/2_place.odb
 
 checks-fail: targets-check-fails macros-check-fails
 
-# what CI runs
-ci: bench
-	$(MAKE) bank-place bank-picture early-lsq_bank targets-lsq_bank checks-fail
-	$(MAKE) top-place top-picture early-lsq_top targets-lsq_top
+# router violations and slack of each level's last routed stage, against signoff/pending
+closure-lsq_bank: $(BANK_DIR)/5_final.odb
+	tclsh flow/checks/closure.tcl lsq_bank $(BANK_DIR)/reports/5_final.rpt $(BANK_DIR)/reports/5_final_drc.rpt signoff/pending
 
-.PHONY: bench ci checks-fail targets-check-fails $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level) targets-$(level))
+closure-lsq_top: $(TOP_DIR)/5_final.odb
+	tclsh flow/checks/closure.tcl lsq_top $(TOP_DIR)/reports/5_final.rpt $(TOP_DIR)/reports/5_final_drc.rpt signoff/pending
+
+# The closure check must fail on a missed hold and on one router marker that nothing lists.
+closure-check-fails:
+	mkdir -p build/checks
+	: > build/checks/nothing_pending
+	if tclsh flow/checks/closure.tcl lsq_bank tests/cases/closure_missed_hold.rpt tests/cases/closure_one_short.drc \
+	    build/checks/nothing_pending; then echo "the closure check passed a missed hold and a short"; exit 1; fi
+
+checks-fail: closure-check-fails
+
+# what CI runs: the sources' checks beside the layout of both levels, then the checks of the layouts
+ci: macros
+	$(MAKE) -j 2 ci-sources ci-layout
+	$(MAKE) ci-checks
+
+ci-sources: bench-lsq_bank bench-lsq_top mutants-lsq_top
+
+ci-layout:
+	$(MAKE) bank-route bank-picture bank-final-picture
+	$(MAKE) top-route top-picture top-final-picture
+
+ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
+    equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x checks-fail checks-bad-inputs
+
+.PHONY: bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails closure-check-fails \
+    $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level) targets-$(level) closure-$(level))
