@@ -76,54 +76,84 @@ set top_layer [lindex [split $signal_layers -] end]
 set wanted_top [expr {$level eq "lsq_bank" ? "M6" : "M7"}]
 report_target routing_layers [expr {$top_layer eq $wanted_top}] "signals route up to $top_layer (target $wanted_top)"
 
+# signal wires above the top layer, read from the DEF's regular nets (special nets carry power)
 set too_high {}
-set top_routing_level [[[ord::get_db] getTech] findLayer $wanted_top]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+set top_level [string range $wanted_top 1 end]
+set channel [open $::env(DEF_FILE) r]
+set in_nets 0
+set net ""
+while {[gets $channel line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set in_nets 1
         continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {!$in_nets} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_routing_level getRoutingLevel]} {
-            lappend too_high [$net getName]
-            break
+    if {[string match "END NETS*" $line]} {
+        break
+    }
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+        set net $name
+    }
+    foreach {- layer_level} [regexp -all -inline {(?:ROUTED|NEW)\s+M(\d+)} $line] {
+        if {$layer_level > $top_level && [lsearch -exact $too_high $net] < 0} {
+            lappend too_high $net
         }
     }
 }
+close $channel
 report_target routed_layers [expr {[llength $too_high] == 0}] "[llength $too_high] signal nets with wires above $wanted_top"
 
 # scan chains: follow each chain from its input port through scan flops, buffers and inverters
-proc chain_step {net depth} {
-    # the next scan input, bank or output port behind a net, through at most a few buffers and inverters
+proc chain_end {net} {
+    # a scan input, bank scan input or scan output port on this net
     foreach other [$net getBTerms] {
         if {[string match scan_out* [$other getName]]} {
             return [list port $other]
         }
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
             return [list flop [$iterm getInst]]
         }
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* $pin]} {
             return [list bank $iterm]
         }
     }
-    if {$depth == 0} {
-        return {}
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master] || [string match HB* $master])} {
-            set found [chain_step [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+    return {}
+}
+
+proc chain_step {net depth} {
+    # the nearest chain end behind a net, through at most depth buffers and inverters (breadth first)
+    set front [list $net]
+    set seen [list [$net getName]]
+    for {set level 0} {$level <= $depth && [llength $front]} {incr level} {
+        set next {}
+        foreach current $front {
+            set found [chain_end $current]
             if {[llength $found]} {
                 return $found
             }
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match INV* $master]
+                                                 || [string match HB* $master] || [string match CKINV* $master])} {
+                    continue
+                }
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && [lsearch -exact $seen [$output getName]] < 0} {
+                    lappend seen [$output getName]
+                    lappend next $output
+                }
+            }
         }
+        set front $next
     }
     return {}
 }
@@ -137,7 +167,7 @@ proc chain_length {port} {
     set net [$bterm getNet]
     set length 0
     while {$length < 100000} {
-        set found [chain_step $net 6]
+        set found [chain_step $net 64]
         if {![llength $found]} {
             return -1
         }
