@@ -48,3 +48,13 @@ The record of each run is the file named in the first column.
      - 0 (estimate)
      - not run
      - 78,398 with banks, 79% of the die
+   * - bank_route.rst
+     - 26a342a
+     - lsq_bank
+     - routed, GDS, ECO
+     - +41.9 (sign-off)
+     - 0
+     - +10.8 (FF, sign-off)
+     - 0
+     - 0
+     - 4,823 cells, 58.5% of the core
