@@ -1,5 +1,5 @@
 # lsq_top: spine logic and eight lsq_bank partitions
-include = "signoff/lsq_top.limits.toml"
+include = ["signoff/lsq_top.limits.toml", "signoff/lsq_top_bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -20,7 +20,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M5 straps across each macro reach its M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $macro_strap_pitch -offset 0.5
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing $m5_strap_spacing -pitch $macro_strap_pitch -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -21,9 +21,10 @@ set rail_pitch       0.54
 set m5_strap_width   0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch   5.4
-set m6_strap_width   0.288
+set m6_strap_width   0.576
 set m6_strap_spacing 1.2
 set macro_strap_pitch 1.92
+set macro_strap_width 0.216
 
 # A third of M6 is kept free over the bank for the L1 buses: bands of 60 of every
 # 180 tracks (3.84 um of 11.52 um), starting at the bank's south edge.
