@@ -211,10 +211,14 @@ foreach tap $taps {
     }
 }
 
-# Repairs leave the trunk and the delay buffers as they are.
+# Repairs leave the trunk, the delay buffers and their nets as they are. Left free, a design
+# repair on global routes put slew buffers into the trunk, whose east half then came 27 ps
+# late and its taps 50 ps late.
+set_dont_touch [get_nets [$clock_net getName]]
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(centre|branch_|tap_)} [$inst getName]]} {
+    if {[regexp {^clock_(centre|branch_|tap_|delay_)} [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
+        set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
     }
 }
 detailed_placement

@@ -5,6 +5,17 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 
 set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Repair on extracted wires before fill: global routes left the spine crossings and the
+# port paths up to some tens of ps from what the routed wires give.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts [format "final: routed, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 2 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
+puts [format "final: repaired, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -15,10 +15,9 @@ estimate_parasitics -global_routing
 set stage 4_1_global_route
 source $::env(FLOW_DIR)/common/report.tcl
 
-# Repair on global routes takes timing alone. Slew and load were repaired behind the tree,
-# and a design repair here buffered 11,888 nets that run into or over the banks against
-# their neighbours' crosstalk (17,259 buffers), which no limit asks for.
+# repair on global routes
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
