@@ -19,7 +19,10 @@ bench: $(foreach level,$(LEVELS),bench-$(level))
 
 # mutants and coverage of the bench
 mutants-%: macros
-	$(SIGNOFF) run signoff/$*.toml --only mutants --out build/signoff/$*.mutants
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j 4 --out build/signoff/$*.mutants
+
+coverage-%: macros
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j 4 --out build/signoff/$*.coverage
 
 # constraints and taps of each placed level
 early-lsq_bank: $(BANK_DIR)/2_place.odb
@@ -74,7 +77,7 @@ ci: macros
 	$(MAKE) -j 2 ci-sources ci-layout
 	$(MAKE) ci-checks
 
-ci-sources: bench-lsq_bank bench-lsq_top mutants-lsq_top
+ci-sources: bench-lsq_bank bench-lsq_top coverage-lsq_bank coverage-lsq_top mutants-lsq_bank mutants-lsq_top
 
 ci-layout:
 	$(MAKE) bank-route bank-picture bank-final-picture
@@ -84,4 +87,4 @@ ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure
     equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x checks-fail checks-bad-inputs
 
 .PHONY: bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails closure-check-fails \
-    $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level) targets-$(level) closure-$(level))
+    $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) coverage-$(level) early-$(level) targets-$(level) closure-$(level))

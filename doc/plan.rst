@@ -352,3 +352,10 @@ Sign-off levels
      - the top's bench
 
 Both levels have the modes ``func`` and ``shift``.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 246df5d, once the bench passed every run, its mutant check (29 of 30 and 20 of 20) and its
+coverage check (100% of lines and branches) at the top. From then on an RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and its commit gives that reason.
