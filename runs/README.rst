@@ -58,3 +58,13 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - 4,823 cells, 58.5% of the core
+   * - bank_power_and_ir.rst
+     - 97e037d
+     - lsq_bank
+     - routed, power and IR
+     - +28.5 (flow)
+     - 0
+     - +7.0 (FF, flow)
+     - 0
+     - 0
+     - IR 0.68% of the 1% share
