@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/top/settings.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
@@ -31,7 +31,7 @@ source $::env(FLOW_DIR)/common/save.tcl
 drt::check_drc -output_file $::env(REPORT_DIR)/6_eco_drc.rpt
 puts "eco: [check_antennas -report_file $::env(REPORT_DIR)/6_eco_antenna.rpt] antenna violations"
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 set stage 6_eco
 source $::env(FLOW_DIR)/common/report.tcl

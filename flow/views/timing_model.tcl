@@ -28,7 +28,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
     puts "views: routed database, extracted parasitics"
 } else {
     estimate_parasitics -placement
