@@ -233,6 +233,15 @@ source $::env(FLOW_DIR)/top/clock_report.tcl
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# In the shift mode the test clock mux gives the ring node core_clk, so its registers' hold
+# against the rest of the chain is timed there alone. Hold is repaired under the shift
+# constraints as well, and the layout constraints are read again after.
+read_sdc $::env(SHIFT_SDC_FILE)
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_constraints
+
 detailed_placement
 check_placement -verbose
 

@@ -39,6 +39,7 @@ TOP_BLOCK_LIBS := $(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_slow.lib
 TOP_SYNTH_DIR := $(TOP_DIR)/synth
 TOP_NETLIST   := $(TOP_SYNTH_DIR)/lsq_top.v
 TOP_LAYOUT_SDC ?= flow/top/layout.sdc
+TOP_SHIFT_SDC ?= flow/constraints/lsq_top_shift.sdc
 TOP_FLOW      := flow/top/settings.tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan.tcl $(TOP_LAYOUT_SDC)
 
 # environment of every layout stage
@@ -118,10 +119,11 @@ top-picture: $(TOP_DIR)/reports/2_place.png
 
 # Stages behind the clock tree time the slow and the fast corner, each with the bank's
 # view of that corner.
-top_timed_env = $(top_layout_env) MACRO_LIBS="$(MACRO_LIBS)" \
+top_timed_env = $(top_layout_env) MACRO_LIBS="$(MACRO_LIBS)" SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
     SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(BANK_VIEW_DIR)/lsq_bank_slow.lib" \
     FAST_LIB_FILES="$(FAST_LIB_FILES) $(BANK_VIEW_DIR)/lsq_bank_fast.lib"
-TOP_TIMED_INPUTS := $(TOP_FLOW) $(BANK_VIEW_DIR)/lsq_bank_slow.lib $(BANK_VIEW_DIR)/lsq_bank_fast.lib flow/common/report.tcl
+TOP_TIMED_INPUTS := $(TOP_FLOW) $(TOP_SHIFT_SDC) $(BANK_VIEW_DIR)/lsq_bank_slow.lib $(BANK_VIEW_DIR)/lsq_bank_fast.lib \
+    flow/common/report.tcl
 
 # clock tree, setup and hold repair at the slow and the fast corner
 $(TOP_DIR)/3_cts.sum: $(TOP_DIR)/2_place.odb FORCE
