@@ -68,3 +68,13 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - IR 0.68% of the 1% share
+   * - top_route.rst
+     - 1ef84a9
+     - lsq_top
+     - routed, GDS, ECO
+     - +9.5 (flow)
+     - 0
+     - +10.3 (FF, flow)
+     - 0
+     - 0
+     - 80,226 with banks, 81% of the die

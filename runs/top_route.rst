@@ -1,0 +1,69 @@
+Top, clock tree and routing
+===========================
+
+The top was taken from placement through the plan's clock structure, routing, fill and stream-out with flow/top/
+(cts.tcl, route.tcl, final.tcl, eco.tcl), on the bank's views written from its routed database and timed on extracted
+wires. Figures are the flow's own reports at the slow (setup) and fast (hold) corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (SS)
+     - Hold (FF)
+     - Router DRC
+     - Cause and fix
+   * - 1
+     - 56b0cbb
+     - placement
+     - +31
+     -
+     -
+     - A layout-only constraint file keeps the ring node on ``ring_clk`` and lifts setup from ``scan_en`` with hold kept,
+       so the ring ports are no longer timed from ``core_clk`` through the test clock mux. West and East port registers
+       are held within 20 um of their end of the spine.
+   * - 2
+     - 5930212
+     - clock tree
+     - +3.6
+     - +10
+     -
+     - ``core_clk`` from the North pin down the middle channel to the spine's centre, a balanced trunk to one tap per
+       bank column, each bank's clock pin ahead of its tap's registers by the bank's mean insertion delay.
+   * - 3
+     - 058d437
+     - detailed route
+     -
+     -
+     - 30,871 to 0
+     - The bank abstract closed the pin layer in front of the bank's pins, and the banks sat off the top's M5 track
+       grid. The abstract now opens the pin layer in front of the pins, and each bank starts on the grid.
+   * - 4
+     - d6c2ab1
+     - final
+     - +3.5
+     - +8.3
+     - 0
+     - Repair had buffered the clock trunk's nets; it now keeps off them and works on extracted wires before fill.
+   * - 5
+     - 61259d0
+     - final
+     - -18.3
+     - +9.0
+     - 0
+     - Extraction without its timing option had left the timer without wires, in the bank's views as well. With it, the
+       bank's mean insertion delay reads 187 ps at the slow corner, not 139, and the top lost 22 ps.
+   * - 6
+     - 1ef84a9
+     - final and ECO
+     - +9.5
+     - +10.3
+     - 0
+     - Hold behind the tree is repaired under the shift constraints too, where the test clock mux gives the ring node
+       ``core_clk``. The ECO stage found nothing to repair.
+
+The routed top holds 45,503 cells, about 29,000 of them buffers and repeaters that carry the spine's request, return
+and drain buses to the far banks. The target check passes on the routed DEF: four chains of 1184 to 1185 flops, the
+64 bank chains wired through, signals no higher than M7, SLVT 23.4% of cells (limit 25%).
