@@ -194,5 +194,12 @@ says whether the cover has been run and passed; "open" means it has not yet been
      - Stage 6 registers the eight flush requests, and stage 7 picks the oldest and applies the squash kill. The flush
        is still presented seven cycles after its transfer.
      - ``test=violation``, ``test=squash``
+   * - D5
+     - Bank scan chains with all South pins in a 120 um window at the middle of the die ran up to 292 um from pin to
+       bank, and a chain output missed its 435 ps functional budget.
+     - minor
+     - Each bank's scan pins sit below its own column, in a 300 um South window.
+     - the top's functional slack at sign-off; the target check's pin sides
 
-None of the covers above has been run yet on the full design; runs/ and the README record each run as it is made.
+Each bench run named above passes on the frozen RTL (sign-off bench check at both levels), and the models pass
+(model/README.rst). R14 is covered by the top's IR check in its whole sign-off run (runs/).

@@ -299,7 +299,8 @@ A bank has its pins and its clock pin on its south edge. The lower row is mirror
 pins lie on the edge facing the spine. In a bank the
 three macros stand in a column against the east edge, starting at the spine corner, with their M4 pins facing west
 into the store queue, and the load queue fills the west side. West and East ports sit at the spine's ends on M4 and
-M6. North and South pins sit on M7 over the middle of the die.
+M6. North pins sit on M7 over the middle of the die. South pins sit on M7 too, the test and ring pins in the middle
+and each bank's scan pins below its own column, in a 300 um window, so that no scan path crosses the die.
 
 The spine height comes from its worst cut: about 400 broadcast request bits, 160 return bits, 130 drain bits, 100 bits
 of commit and status reports and 100 others, near 900 signals. M4 and M6 at 60% of their tracks and a third of M2 carry
