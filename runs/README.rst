@@ -78,3 +78,13 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - 80,226 with banks, 81% of the die
+   * - bank_signoff.rst
+     - see record
+     - lsq_bank
+     - whole sign-off: SIGNOFF PASS
+     - +37.5 (sign-off)
+     - 0
+     - +9.9 (FF, sign-off)
+     - 0
+     - 0
+     - 4,790 cells, 58.1% of the core
