@@ -45,3 +45,29 @@ reason = "informational annotations; the ROB presents every acquire and release 
 what = "unread_input"
 names = ["fence_pred[1]", "fence_succ[0]"]
 reason = "a barrier is pushed only when every older load has retired, so R in the predecessor set is always met, and every barrier holds every younger drain, so W in the successor set changes nothing"
+
+# clock-domain crossings of the ring node: two four-phase handshakes, each with its request and acknowledgement through
+# lsq_sync and its data held in the source until the acknowledgement
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_control_crossing.request", "u_ring_node.u_control_crossing.acknowledge", "u_ring_node.u_status_crossing.request", "u_ring_node.u_status_crossing.acknowledge"]
+reason = "request and acknowledgement of the control and status handshakes, each into a two-flop lsq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_control_crossing.held_data"]
+to = ["u_ring_node.u_control_crossing.destination_data"]
+reason = "the control word is held on ring_clk from the request until the acknowledgement, and loaded on core_clk only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_status_crossing.held_data"]
+to = ["u_ring_node.u_status_crossing.destination_data"]
+reason = "the status word is held on core_clk from the request until the acknowledgement, and loaded on ring_clk only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_ring_node.ring_in_ready"]
+to = ["scan_out"]
+reason = "the last flop of top chain 1 drives scan_out[1]; in functional mode a scan output carries no data, and in shift mode the ring node runs on core_clk"
