@@ -72,6 +72,23 @@ closure-check-fails:
 
 checks-fail: closure-check-fails
 
+# flat timing of the top with every bank copy, from the last whole sign-off run of each level
+SIGNOFF_OUT ?= build/signoff
+flat_timing_env = TOP_NETLIST=$(SIGNOFF_OUT)/lsq_top/layout/final.v BANK_NETLIST=$(SIGNOFF_OUT)/lsq_bank/layout/final.v
+
+flat-timing-%:
+	mkdir -p build/checks/flat
+	$(eval flat_mode := $(word 1,$(subst -, ,$*)))
+	$(eval flat_corner := $(word 2,$(subst -, ,$*)))
+	$(flat_timing_env) MODE=$(flat_mode) CORNER=$(flat_corner) \
+	    LIB_FILES="$(if $(filter SS,$(flat_corner)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIBS)" \
+	    TOP_SPEF=$(SIGNOFF_OUT)/lsq_top/parasitics/$(flat_corner).spef BANK_SPEF=$(SIGNOFF_OUT)/lsq_bank/parasitics/$(flat_corner).spef \
+	    SDC_FILES="$(if $(filter func,$(flat_mode)),flow/constraints/lsq_top.sdc flow/constraints/lsq_top_func.sdc,flow/constraints/lsq_top_shift.sdc)" \
+	    $(call pnr,flow/checks/flat_timing.tcl,build/checks/flat/$*.log); \
+	    status=$$?; grep '^flat timing:' build/checks/flat/$*.log; exit $$status
+
+flat-timing: flat-timing-func-SS flat-timing-func-FF flat-timing-shift-SS flat-timing-shift-FF
+
 # what CI runs: the sources' checks beside the layout of both levels, then the checks of the layouts
 ci: macros
 	$(MAKE) -j 2 ci-sources ci-layout
@@ -86,5 +103,5 @@ ci-layout:
 ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
     equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x checks-fail checks-bad-inputs
 
-.PHONY: bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails closure-check-fails \
+.PHONY: bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails closure-check-fails flat-timing \
     $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) coverage-$(level) early-$(level) targets-$(level) closure-$(level))
