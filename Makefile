@@ -89,6 +89,16 @@ flat-timing-%:
 
 flat-timing: flat-timing-func-SS flat-timing-func-FF flat-timing-shift-SS flat-timing-shift-FF
 
+# the whole sign-off of both levels, the bank first since the top's levels check reads its run, then the project's own
+# scripts on the signed-off layouts
+signoff: macros
+	$(MAKE) bank-route bank-eco bank-final-picture
+	$(MAKE) top-route top-eco top-final-picture
+	$(SIGNOFF) run signoff/lsq_bank.toml -j 8 --out $(SIGNOFF_OUT)/lsq_bank
+	$(SIGNOFF) run signoff/lsq_top.toml -j 8 --out $(SIGNOFF_OUT)/lsq_top
+	$(MAKE) flat-timing targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
+	    scan-shift-lsq_bank scan-shift-lsq_top reset-x equiv-lsq_bank equiv-lsq_top
+
 # what CI runs: the sources' checks beside the layout of both levels, then the checks of the layouts
 ci: macros
 	$(MAKE) -j 2 ci-sources ci-layout
@@ -103,5 +113,5 @@ ci-layout:
 ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
     equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x checks-fail checks-bad-inputs
 
-.PHONY: bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails closure-check-fails flat-timing \
+.PHONY: signoff bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails closure-check-fails flat-timing \
     $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) coverage-$(level) early-$(level) targets-$(level) closure-$(level))
