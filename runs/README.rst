@@ -88,3 +88,13 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - 4,790 cells, 58.1% of the core
+   * - top_signoff.rst
+     - see record
+     - lsq_top
+     - whole sign-off: crossings, gatesim, ir failed; drc not finished
+     - +7.3 (sign-off)
+     - 0
+     - +9.4 (FF, sign-off)
+     - 0
+     - 0
+     - IR 2.02% and 3.38% of the 2% share
