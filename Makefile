@@ -12,16 +12,17 @@ SIGNOFF ?= signoff
 LEVELS  := lsq_bank lsq_top
 
 # sign-off of the sources: lock, design description and bench on the RTL
-bench-%: macros
+# Static pattern rules, since make searches no pattern rule for a phony target.
+$(addprefix bench-,$(LEVELS)): bench-%: macros
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
 bench: $(foreach level,$(LEVELS),bench-$(level))
 
 # mutants and coverage of the bench
-mutants-%: macros
+$(addprefix mutants-,$(LEVELS)): mutants-%: macros
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j 4 --out build/signoff/$*.mutants
 
-coverage-%: macros
+$(addprefix coverage-,$(LEVELS)): coverage-%: macros
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j 4 --out build/signoff/$*.coverage
 
 # constraints and taps of each placed level
