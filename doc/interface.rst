@@ -430,6 +430,11 @@ side again once the core reset has ended.
 ``ring_rst_n`` resets only the ring node's registers on ``ring_clk``, which clears the control word. The ring node sends
 the cleared control word to the core side once the ring reset has ended. Core traffic goes on throughout.
 
+After power-up the ring side holds an undefined control word until its first reset, and it sends that word to the core
+side like any other once the core reset has ended. Forwarding and parity injection are therefore undefined until the
+cleared word has crossed, which takes at most 80 core cycles after ``ring_rst_n`` rises. The testbench accepts either
+outcome for that long.
+
 Ring
 ----
 
