@@ -62,11 +62,13 @@ dict for {rail list} $straps {
         puts stderr "bump_sources: no M9 strap of $rail in $def_file"
         exit 1
     }
-    # every other strap of the rail carries a column of pads, starting with the first on the West side for VDD and
-    # the second for VSS, so the rails' pads interleave
-    set start [expr {$rail eq "VDD" ? 0 : 1}]
+    # Pad columns are a pad pitch apart, so one strap in every step carries them. VDD starts with the first strap on
+    # the West side and VSS half a step later, so the rails' pads interleave.
+    set strap_pitch [expr {[llength $list] > 1 ? [lindex $list 1 0] - [lindex $list 0 0] : $pad_pitch}]
+    set step [expr {max(2, int(round($pad_pitch / $strap_pitch)))}]
+    set start [expr {$rail eq "VDD" ? 0 : $step / 2}]
     set points {}
-    for {set index $start} {$index < [llength $list]} {incr index 2} {
+    for {set index $start} {$index < [llength $list]} {incr index $step} {
         lassign [lindex $list $index] x bottom top
         for {set y [dict get $first_row $rail]} {$y + $pad_half <= $top} {set y [expr {$y + $pad_pitch}]} {
             if {$y - $pad_half < $bottom} {

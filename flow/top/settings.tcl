@@ -32,7 +32,7 @@ set m7_strap_spacing  0.544
 set m7_strap_pitch    10.8
 set mesh_strap_width  1.6
 set mesh_strap_spacing 1.6
-set mesh_strap_pitch  25.0
+set mesh_strap_pitch  12.5
 set m6_m7_cut_pitch   0.078
 set m8_m9_cut_pitch   0.114
 
