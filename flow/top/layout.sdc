@@ -12,3 +12,9 @@ set_case_analysis 0 [get_ports test_mode]
 # functional case analysis of scan_en would switch off. Sign-off times both modes
 # from the level's own constraints.
 set_false_path -setup -from [get_ports scan_en]
+
+# The flat run of the whole block references the core-side ports to a mean clock arrival that also counts the banks'
+# registers, which come about 47 ps after the top's own. The L1 inputs feed the drain sequencer's logic in the top, so
+# the layout gives them 50 ps less than their budget, and the flat run keeps the slack that the top's own run shows.
+set flat_reference [at_mean_arrival core_clk]
+set_input_delay {*}$flat_reference -max 485 [get_ports -filter "direction == input" {drn_* ack_*}]
