@@ -13,6 +13,45 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
+# Timing repair leaves the banks' input pins out of its endpoints, so a missed path into a bank keeps its slow
+# cells. Those cells get the SLVT flavour of the same size, which keeps the footprint and the routes as they are.
+proc slvt_master {master} {
+    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} {
+        return NULL
+    }
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+            return NULL
+        }
+    }
+    return [[ord::get_db] findMaster $name]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                          -slack_max 0 -corner slow] {
+        foreach point [lrange [get_property $path_end points] 1 end] {
+            set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set master [slvt_master [$inst getMaster]]
+            if {$master ne "NULL"} {
+                $inst swapMaster $master
+                incr swapped
+            }
+        }
+    }
+    puts [format "eco: SLVT swap round %d, %d cells, setup WNS %.1f ps, hold WNS %.1f ps" $round $swapped \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {$swapped == 0} {
+        break
+    }
+}
+
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
 if {$setup_before < 0 || $hold_before < 0} {
     remove_fillers
     repair_routed_timing -setup_margin 0 -hold_margin 0 \
