@@ -58,11 +58,11 @@ targets-check-fails: $(BANK_DIR)/2_place.odb
 checks-fail: targets-check-fails macros-check-fails
 
 # router violations and slack of each level's last routed stage, against signoff/pending
-closure-lsq_bank: $(BANK_DIR)/5_final.odb
-	tclsh flow/checks/closure.tcl lsq_bank $(BANK_DIR)/reports/5_final.rpt $(BANK_DIR)/reports/5_final_drc.rpt signoff/pending
+closure-lsq_bank: $(BANK_FINAL_DIR)/lsq_bank.def
+	tclsh flow/checks/closure.tcl lsq_bank $(BANK_DIR)/reports/6_eco.rpt $(BANK_DIR)/reports/6_eco_drc.rpt signoff/pending
 
-closure-lsq_top: $(TOP_DIR)/5_final.odb
-	tclsh flow/checks/closure.tcl lsq_top $(TOP_DIR)/reports/5_final.rpt $(TOP_DIR)/reports/5_final_drc.rpt signoff/pending
+closure-lsq_top: $(TOP_FINAL_DIR)/lsq_top.def
+	tclsh flow/checks/closure.tcl lsq_top $(TOP_DIR)/reports/6_eco.rpt $(TOP_DIR)/reports/6_eco_drc.rpt signoff/pending
 
 # The closure check must fail on a missed hold and on one router marker that nothing lists.
 closure-check-fails:
@@ -93,8 +93,8 @@ flat-timing: flat-timing-func-SS flat-timing-func-FF flat-timing-shift-SS flat-t
 # the whole sign-off of both levels, the bank first since the top's levels check reads its run, then the project's own
 # scripts on the signed-off layouts
 signoff: macros
-	$(MAKE) bank-route bank-eco bank-final-picture
-	$(MAKE) top-route top-eco top-final-picture
+	$(MAKE) bank-route bank-final-picture
+	$(MAKE) top-route top-final-picture
 	$(SIGNOFF) run signoff/lsq_bank.toml -j 8 --out $(SIGNOFF_OUT)/lsq_bank
 	$(SIGNOFF) run signoff/lsq_top.toml -j 8 --out $(SIGNOFF_OUT)/lsq_top
 	$(MAKE) flat-timing targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \

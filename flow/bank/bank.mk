@@ -133,14 +133,10 @@ $(BANK_DIR)/5_final.odb: $(BANK_DIR)/5_final.sum
 	    || { tail -20 $(BANK_DIR)/5_final.log; exit 1; }
 	@grep '^final:' $(BANK_DIR)/5_final.log
 	@grep -o 'check_drc: [0-9]* violations' $(BANK_DIR)/5_final.log | sed 's/^/final: /'
-	mkdir -p $(BANK_FINAL_DIR)
-	cp $(BANK_DIR)/5_final.odb $(BANK_FINAL_DIR)/lsq_bank.odb
-	cp $(BANK_DIR)/5_final.def $(BANK_FINAL_DIR)/lsq_bank.def
-	tclsh flow/macros/check_shapes.tcl $(BANK_FINAL_DIR)/lsq_bank.def
 	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/5_final.rpt
 
-# GDS: the kit's cells merged with the routed layout
-$(BANK_FINAL_DIR)/lsq_bank.gds: $(BANK_DIR)/5_final.odb flow/common/stream.py
+# GDS: the kit's cells merged with the signed-off layout, the ECO's
+$(BANK_FINAL_DIR)/lsq_bank.gds: $(BANK_FINAL_DIR)/lsq_bank.def flow/common/stream.py
 	@echo "stream-out: log in $(BANK_DIR)/reports/stream.log"
 	@$(KLAYOUT) -b -r flow/common/stream.py -rd design=lsq_bank -rd def_file=$(BANK_FINAL_DIR)/lsq_bank.def \
 	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))" \
@@ -150,7 +146,7 @@ $(BANK_FINAL_DIR)/lsq_bank.gds: $(BANK_DIR)/5_final.odb flow/common/stream.py
 	@grep '^stream:' $(BANK_DIR)/reports/stream.log
 
 # picture of the routed bank
-$(BANK_DIR)/reports/final.png: $(BANK_DIR)/5_final.odb flow/common/picture.tcl
+$(BANK_DIR)/reports/final.png: $(BANK_FINAL_DIR)/lsq_bank.def flow/common/picture.tcl
 	@DEF_FILE=$(BANK_FINAL_DIR)/lsq_bank.def IMAGE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	    $(call view,flow/common/picture.tcl,$(BANK_DIR)/reports/final_picture.log) \
 	    || { tail -20 $(BANK_DIR)/reports/final_picture.log; exit 1; }
@@ -168,12 +164,19 @@ $(BANK_DIR)/6_eco.odb: $(BANK_DIR)/6_eco.sum
 	@grep 'Number of violations' $(BANK_DIR)/6_eco.log | tail -1 | sed 's/.*= */eco: router violations left: /'
 	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/6_eco.rpt
 
+# the signed-off database is the ECO's
+$(BANK_FINAL_DIR)/lsq_bank.def: $(BANK_DIR)/6_eco.odb
+	mkdir -p $(BANK_FINAL_DIR)
+	cp $(BANK_DIR)/6_eco.odb $(BANK_FINAL_DIR)/lsq_bank.odb
+	cp $(BANK_DIR)/6_eco.def $(BANK_FINAL_DIR)/lsq_bank.def
+	tclsh flow/macros/check_shapes.tcl $(BANK_FINAL_DIR)/lsq_bank.def
+
 bank-synth: $(BANK_NETLIST)
 bank-floorplan: $(BANK_DIR)/1_floorplan.odb
 bank-place: $(BANK_DIR)/2_place.odb
 bank-picture: $(BANK_DIR)/reports/2_place.png
 bank-cts: $(BANK_DIR)/3_cts.odb
-bank-route: $(BANK_DIR)/5_final.odb $(BANK_FINAL_DIR)/lsq_bank.gds
+bank-route: $(BANK_FINAL_DIR)/lsq_bank.gds
 bank-gds: $(BANK_FINAL_DIR)/lsq_bank.gds
 bank-final-picture: $(BANK_DIR)/reports/final.png
 bank-eco: $(BANK_DIR)/6_eco.odb

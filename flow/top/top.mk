@@ -162,16 +162,12 @@ $(TOP_DIR)/5_final.odb: $(TOP_DIR)/5_final.sum
 	    $(call pnr,flow/top/final.tcl,$(TOP_DIR)/5_final.log) \
 	    || { tail -20 $(TOP_DIR)/5_final.log; exit 1; }
 	grep '^final:' $(TOP_DIR)/5_final.log
-	mkdir -p $(TOP_FINAL_DIR)
-	cp $(TOP_DIR)/5_final.odb $(TOP_FINAL_DIR)/lsq_top.odb
-	cp $(TOP_DIR)/5_final.def $(TOP_FINAL_DIR)/lsq_top.def
-	tclsh flow/macros/check_shapes.tcl $(TOP_FINAL_DIR)/lsq_top.def
 	sed -n '1,/^Design area/p' $(TOP_DIR)/reports/5_final.rpt
 
 # GDS: the kit's cells and the routed bank merged with the routed top
 BANK_GDS ?= build/lsq_bank/final/lsq_bank.gds
 
-$(TOP_FINAL_DIR)/lsq_top.gds: $(TOP_DIR)/5_final.odb $(BANK_GDS) flow/common/stream.py
+$(TOP_FINAL_DIR)/lsq_top.gds: $(TOP_FINAL_DIR)/lsq_top.def $(BANK_GDS) flow/common/stream.py
 	$(KLAYOUT) -b -r flow/common/stream.py -rd design=lsq_top -rd def_file=$(TOP_FINAL_DIR)/lsq_top.def \
 	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEFS) $(TOP_BLOCK_LEFS))" \
 	    -rd gds_files="$(SC_GDS) $(abspath $(BANK_GDS))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
@@ -181,7 +177,7 @@ $(TOP_FINAL_DIR)/lsq_top.gds: $(TOP_DIR)/5_final.odb $(BANK_GDS) flow/common/str
 	grep '^stream:' $(TOP_DIR)/reports/stream.log
 
 # picture of the routed top
-$(TOP_DIR)/reports/final.png: $(TOP_DIR)/5_final.odb flow/top/picture.tcl
+$(TOP_DIR)/reports/final.png: $(TOP_FINAL_DIR)/lsq_top.def flow/top/picture.tcl
 	DEF_FILE=$(TOP_FINAL_DIR)/lsq_top.def IMAGE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" \
 	    $(call view,flow/top/picture.tcl,$(TOP_DIR)/reports/final_picture.log) \
 	    || { tail -20 $(TOP_DIR)/reports/final_picture.log; exit 1; }
@@ -199,8 +195,19 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.sum
 	tclsh flow/macros/check_shapes.tcl $(TOP_DIR)/6_eco.def
 	sed -n '1,/^Design area/p' $(TOP_DIR)/reports/6_eco.rpt
 
-top-route: $(TOP_DIR)/5_final.odb $(TOP_FINAL_DIR)/lsq_top.gds
+# the signed-off database is the ECO's
+$(TOP_FINAL_DIR)/lsq_top.def: $(TOP_DIR)/6_eco.odb
+	mkdir -p $(TOP_FINAL_DIR)
+	cp $(TOP_DIR)/6_eco.odb $(TOP_FINAL_DIR)/lsq_top.odb
+	cp $(TOP_DIR)/6_eco.def $(TOP_FINAL_DIR)/lsq_top.def
+	tclsh flow/macros/check_shapes.tcl $(TOP_FINAL_DIR)/lsq_top.def
+
+# feed points under the bump pads, which the top's sign-off configuration includes; commit the file after a grid change
+top-bumps: $(TOP_FINAL_DIR)/lsq_top.def
+	tclsh flow/top/bump_sources.tcl $< signoff/lsq_top_bumps.toml
+
+top-route: $(TOP_FINAL_DIR)/lsq_top.gds
 top-gds: $(TOP_FINAL_DIR)/lsq_top.gds
 top-final-picture: $(TOP_DIR)/reports/final.png
 top-eco: $(TOP_DIR)/6_eco.odb
-.PHONY: top-route top-gds top-final-picture top-eco
+.PHONY: top-route top-gds top-final-picture top-eco top-bumps
