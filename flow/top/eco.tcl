@@ -13,32 +13,43 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
-# Timing repair leaves the banks' input pins out of its endpoints, so a missed path into a bank keeps its slow
-# cells. Those cells get the SLVT flavour of the same size, which keeps the footprint and the routes as they are.
+# Timing repair leaves the banks' input pins out of its endpoints, so a missed or tight path into a bank keeps its
+# slow cells. Those cells, the launching register included, get the SLVT flavour of the same size, which keeps the
+# footprint and the routes as they are. The scan flops are barred from repair only so that it adds none.
 proc slvt_master {master} {
     if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} {
         return NULL
     }
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $name]} {
-            return NULL
+    if {![$master isSequential]} {
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                return NULL
+            }
         }
     }
     return [[ord::get_db] findMaster $name]
 }
 
+# A swap that takes hold below the floor (ps) is taken back. Sign-off read hold 0.9 ps worse than the flow did.
+set eco_hold_floor 5
 for {set round 1} {$round <= 3} {incr round} {
     set swapped 0
     foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                          -slack_max 0 -corner slow] {
-        foreach point [lrange [get_property $path_end points] 1 end] {
+                          -slack_max $eco_swap_margin -corner slow] {
+        foreach point [get_property $path_end points] {
             set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
             if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
                 continue
             }
-            set master [slvt_master [$inst getMaster]]
-            if {$master ne "NULL"} {
-                $inst swapMaster $master
+            set old_master [$inst getMaster]
+            set master [slvt_master $old_master]
+            if {$master eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $master
+            if {[sta::worst_slack -min] < $eco_hold_floor} {
+                $inst swapMaster $old_master
+            } else {
                 incr swapped
             }
         }

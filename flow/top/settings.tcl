@@ -67,6 +67,10 @@ set clock_tolerance   12
 set setup_margin      10
 set hold_margin       10
 
+# ECO: paths into the banks with less setup slack than this (ps) get SLVT cells, since sign-off read the routed top
+# 2.2 ps worse than the flow's own timing
+set eco_swap_margin   10
+
 # scan
 set scan_chains       4
 set scan_in_port      scan_in
