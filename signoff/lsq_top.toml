@@ -64,10 +64,3 @@ scheme = "qualified"
 from = ["u_ring_node.u_status_crossing.held_data"]
 to = ["u_ring_node.u_status_crossing.destination_data"]
 reason = "the status word is held on core_clk from the request until the acknowledgement, and loaded on ring_clk only when the synchronized request toggles"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_ring_node.ring_in_ready"]
-to = ["scan_out"]
-reason = "the last flop of top chain 1 drives scan_out[1]; in functional mode a scan output carries no data, and in shift mode the ring node runs on core_clk"

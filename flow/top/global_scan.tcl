@@ -74,6 +74,39 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "scan: chain $chain starts on [$core getName], ahead of $moved ring_clk registers"
 }
 
+# Nor does a chain end on one, since the scan output port is timed on core_clk and that path
+# would cross from ring_clk in the functional mode: the chain's last core_clk register is moved
+# to its end.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set registers [chain_registers "$scan_in_port\[$chain\]"]
+    set count [llength $registers]
+    set moved 0
+    foreach inst [lreverse $registers] {
+        if {[[$inst findITerm CLK] getNet] ne $ring_clock_net} {
+            break
+        }
+        incr moved
+    }
+    if {$moved == 0} {
+        continue
+    }
+    set core [lindex $registers [expr {$count - 1 - $moved}]]
+    set next [lindex $registers [expr {$count - $moved}]]
+    set last [lindex $registers end]
+    set core_input [[$core findITerm SI] getNet]
+    set core_output [[$core findITerm QN] getNet]
+    set last_output [[$last findITerm QN] getNet]
+    set buffer [$block findInst "scan_out_buffer_${scan_out_port}_$chain"]
+    [$next findITerm SI] connect $core_input
+    [$core findITerm SI] connect $last_output
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $core_output
+        }
+    }
+    puts "scan: chain $chain ends on [$core getName], behind $moved ring_clk registers"
+}
+
 # A chain that ended on a synchronizer's first stage would shift a metastable value out.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set buffer [$block findInst "scan_out_buffer_${scan_out_port}_$chain"]
