@@ -17,7 +17,9 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing $mesh_stra
 add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing $mesh_strap_spacing -pitch $mesh_strap_pitch \
     -offset [expr {$mesh_strap_pitch / 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stack from the rails to M7 gets the V6 pitch too: at the default pitch its V6 cuts stand 34 nm apart, and the
+# deck wants 45 (V6.S.1-2-3).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
