@@ -75,6 +75,24 @@ if {$setup_before < 0 || $hold_before < 0} {
     puts "eco: nothing to repair"
 }
 
+# Hold in the shift mode, where the test clock mux gives the ring node core_clk, which the layout constraints leave
+# out. Sign-off read it at +0.1 ps on the previous top, so it is repaired here to the same floor.
+read_sdc $::env(SHIFT_SDC_FILE)
+set shift_hold [sta::worst_slack -min]
+puts [format "eco: shift mode, hold WNS %.1f ps" $shift_hold]
+if {$shift_hold < $eco_hold_floor} {
+    remove_fillers
+    repair_routed_timing -setup_margin 0 -hold_margin $eco_hold_floor \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+        -route_args [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    puts [format "eco: shift mode, hold WNS %.1f ps after repair" [sta::worst_slack -min]]
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_constraints
+
 # The database and DEF are written before extraction, which drops the router's patches.
 source $::env(FLOW_DIR)/common/save.tcl
 
