@@ -76,11 +76,12 @@ if {$setup_before < 0 || $hold_before < 0} {
 }
 
 # Hold in the shift mode, where the test clock mux gives the ring node core_clk, which the layout constraints leave
-# out. Sign-off read it at +0.1 ps on the previous top, so it is repaired here to the same floor.
+# out. Sign-off read it at +0.1 ps on the previous top. A repair here is timed on the shift constraints alone, and
+# on that top it took 12 ps of functional setup from the drain sequencer, so it runs only on a negative slack.
 read_sdc $::env(SHIFT_SDC_FILE)
 set shift_hold [sta::worst_slack -min]
 puts [format "eco: shift mode, hold WNS %.1f ps" $shift_hold]
-if {$shift_hold < $eco_hold_floor} {
+if {$shift_hold < 0} {
     remove_fillers
     repair_routed_timing -setup_margin 0 -hold_margin $eco_hold_floor \
         -extract_args [list -ext_model_file $::env(RCX_RULES)] \
