@@ -1,6 +1,20 @@
 Bank, whole sign-off
 ====================
 
+Second run, on the rebuilt bank
+-------------------------------
+
+The bank was rebuilt from its unchanged sources on a new machine and signed off again with the bench of commit 75e64a9 (the
+control word undefined until the first ring reset's word has crossed, traffic only after that). ``signoff run
+signoff/lsq_bank.toml -j 6 --record``: **SIGNOFF PASS**, 27 checks passed, the same setup (+37.5 ps at SS) and hold
+(+9.9 ps at FF), 14.26 mW. The run just before, with the bench that still started traffic inside that window, failed
+mutants alone (25 of 30 against 85%): the STATUS reads that caught a parity mutant of the load payload fell in the window,
+where the sticky error is not judged. With traffic held back, ``--only mutants`` caught 26 of 30 and 19 of 20; the
+survivors are 1, 15, 16 and 20 below, and 98 of the control group.
+
+First run
+---------
+
 ``signoff run signoff/lsq_bank.toml -j 6 --record`` on the sources of commit f7fb154 (RTL frozen at 246df5d), the
 routed bank of runs/bank_power_and_ir.rst, the bench with its gate-level start fixed. Verdict: **SIGNOFF PASS**, 27
 checks passed, 7 not applicable (frozen, antenna, rebuilt, levels, goals, faults, record). The figures went to

@@ -12,7 +12,7 @@ lsq_bank,excepted_endpoints,0
 lsq_bank,exceptions,2
 lsq_bank,hold_slack_ns,0.009886
 lsq_bank,period_ns,0.869
-lsq_bank,power_mw,14.4476
+lsq_bank,power_mw,14.2599
 lsq_bank,setup_slack_ns,0.03747
 lsq_bank,synth_cells,26959
 lsq_bank,timed_endpoints,22468
