@@ -360,3 +360,9 @@ RTL freeze
 The RTL was frozen at commit 246df5d, once the bench passed every run, its mutant check (29 of 30 and 20 of 20) and its
 coverage check (100% of lines and branches) at the top. From then on an RTL change needs a reason from a sign-off
 report, a review finding or a failing test, and its commit gives that reason.
+
+One change has been made since. The flat run of the top missed setup by 12.3 ps from ``drn_ready`` into the enable of
+the drain sequencer's staging clock gate. That gate drove all 131 staging registers, so the tree clocked it 177 ps
+before them. The staging registers now sit behind four gates with the same enable (commit 75e64a9). A first attempt,
+which opened the gate on the head slot alone and selected the load at the registers (commit 15d8087), put
+``drn_ready`` on 131 select inputs and left the top's detailed routing stalled, so it was replaced.

@@ -98,3 +98,53 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - IR 2.02% and 3.38% of the 2% share
+   * - top_route.rst (second pass, run 7)
+     - 5e21e2e with M7 straps at 5.4 um
+     - lsq_top
+     - global route: overflow, stopped
+     -
+     -
+     -
+     - 8,139 gcells
+     -
+     -
+   * - top_route.rst (run 9)
+     - 15d8087
+     - lsq_top
+     - detailed route: not converging, stopped
+     - -83.2 (global route)
+     - -1,120
+     - +10.0 (FF)
+     - 8,837 (global route)
+     - 538 after 10 passes
+     - 46,469 cells
+   * - top_route.rst (run 10)
+     - b6041db
+     - lsq_top
+     - routed, GDS, ECO
+     - +0.75 (flow, L1 inputs 50 ps early)
+     - 0
+     - +5.2 (FF, flow)
+     - 7,674 (global route)
+     - 0
+     - 44,997 cells, 80% of the die
+   * - bank_signoff.rst (second run)
+     - 75e64a9
+     - lsq_bank
+     - whole sign-off: SIGNOFF PASS
+     - +37.5 (sign-off)
+     - 0
+     - +9.9 (FF, sign-off)
+     - 0
+     - 0
+     - 4,790 cells, 58.1% of the core
+   * - top_signoff.rst (second run)
+     - b6041db
+     - lsq_top
+     - whole sign-off: drc failed (V6.S, M4.W.3), crossings open
+     - +10.2 (sign-off)
+     - 0
+     - +0.1 (FF shift, sign-off)
+     - 0
+     - 0
+     - IR 0.93% and 1.04% of the 2% share

@@ -67,3 +67,57 @@ wires. Figures are the flow's own reports at the slow (setup) and fast (hold) co
 The routed top holds 45,503 cells, about 29,000 of them buffers and repeaters that carry the spine's request, return
 and drain buses to the far banks. The target check passes on the routed DEF: four chains of 1184 to 1185 flops, the
 64 bank chains wired through, signals no higher than M7, SLVT 23.4% of cells (limit 25%).
+
+Second pass
+-----------
+
+The second pass answered the first whole sign-off (runs/top_signoff.rst): the top's IR share, the flat functional
+miss from ``drn_ready``, and paths into the far banks that the flow's repair leaves alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (SS)
+     - Hold (FF)
+     - Router DRC
+     - Cause and fix
+   * - 7
+     - 5e21e2e with M7 straps at 5.4 um
+     - global route
+     -
+     -
+     -
+     - Doubling the M7 straps doubled the stacked vias from the M2 rails to M7 through the spine, and global routing
+       overflowed on M2, M4 and M6 there (8,139 gcells, GRT-0116). The M7 pitch went back to 10.8 um; the M8 and M9
+       mesh went from 25 to 12.5 um instead (954ffca).
+   * - 8
+     - 954ffca, c85ba34
+     - final and ECO
+     - -27.2 (flow, L1 inputs 50 ps early)
+     - +7.2
+     - 0
+     - The staging clock gate's enable from ``drn_ready`` missed by 27 ps under the layout's L1 margin: the gate is
+       clocked at 251 ps against 428 ps at the registers. Two paths into u_bank3 missed by 3.7 and 1.3 ps, and the ECO's
+       repair counted only one violating endpoint: it leaves the banks' pins out. An SLVT swap on the failing paths
+       (d9c099b) cleared both on this database.
+   * - 9
+     - 15d8087
+     - detailed route, stopped
+     - -83.2 (global route)
+     -
+     - 538 after 10 passes
+     - The staging gate opened on the head slot alone, with ``drn_ready`` on the select of 131 registers. Global route
+       missed 137 ps on those selects, repair added 1,400 more buffers than run 8, and detailed routing stalled where
+       the spine meets the banks (539, 532, 538 violations over the last passes). Stopped.
+   * - 10
+     - 75e64a9, b6041db
+     - final and ECO
+     - +0.75 on the staging gates, +9.1 on the next path (flow, L1 inputs 50 ps early)
+     - +5.2
+     - 0
+     - Four staging gates with the original enable, each behind a smaller tree (clocked at 271 ps, 20 ps later than the
+       single gate). The ECO swapped 29 cells on paths within 10 ps to SLVT, launching scan flops included, and took
+       back any swap that left hold under 5 ps. 44,997 cells, 26,610 of them buffers, 80% of the die.

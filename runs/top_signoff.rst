@@ -1,6 +1,52 @@
 Top, whole sign-off
 ===================
 
+Second run
+----------
+
+``signoff run signoff/lsq_top.toml -j 8 --record`` on the top of runs/top_route.rst run 10 (commit b6041db), with the
+banks of the second bank run (runs/bank_signoff.rst). Verdict: SIGNOFF FAIL, 25 checks passed.
+
+* Passed now: gatesim (24 of 24 runs, with the bench waiting for the cleared control word), ir (0.93% on VDD, 1.04%
+  on VSS against 2%, after the M8 and M9 mesh went from 25 to 12.5 um), slack (setup +10.2 ps at SS in the
+  functional mode), mutants (29 of 30 and 20 of 20), coverage, bench, equiv, rtl, routing, lvs, power, levels, goals.
+  The pending rows for gatesim and ir failed only because nothing failed under them any more.
+* crossings: the [[crossing]] entries for the handshakes and held data passed. The entry for the ring node register
+  at the end of scan chain 1 named ``ring_in_ready``, but this layout ended the chain on ``in_value[3]``. The scan
+  stitching now ends every chain on a core_clk register (commit 9945822), and the entry is gone.
+* drc, on 207 of the die's 1,032 windows: V6.S.1-2-3 31,569 times at the V6 cuts of the stacks from the M2 rails to the
+  M7 straps, 34 nm apart against 45 (fixed by the cut pitch in commit e0519a1), and M4.W.3 198 times. Those are the
+  M4 enclosures, 216 by 96 nm, of the bank's vias from its M5 straps down to the register files' M4 supply pins
+  (``via4_5_216_96``, 192 in each bank). The register file has no layout, so in the merged GDS each enclosure stands
+  alone, and 96 nm is an even multiple of the 24 nm minimum width. The bank's own run takes the register file as a
+  black box and did not report them.
+* Shift-mode hold at FF read +0.1 ps, on a path from the drain sequencer into the ring node, which runs on core_clk
+  in that mode. The ECO now reports shift-mode hold and repairs it when negative.
+
+.. code-block:: text
+
+   OPEN  crossings    4 of 6 items passed, 225 s
+   FAIL  gatesim      24 of 25 items passed, 1065 s
+           fail pending/final/*: nothing fails under the pending row lsq_top:gatesim:final/*: remove the row
+   FAIL  ir           2 of 3 items passed, 1479 s
+           fail pending/drop/*: nothing fails under the pending row lsq_top:ir:drop/*: remove the row
+   FAIL  drc          3 of 5 items passed, 4369 s
+           fail rule/M4.W.3: 198 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+           fail rule/V6.S.1-2-3: 31569 of 'Min. spacing between V6 : 45nm'
+           note: the deck ran on 207 of the die's 1032 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2877 s
+           note: survivor 22 (all): rtl/lsq_bank_drain.sv:120: '~reset_n' stuck at 0, in the logic of u_bank4.u_drain.u_response_clock_gate.enable
+   SIGNOFF FAIL lsq_top (not signed off): 25 passed; failed: gatesim, ir, drc; open: crossings
+
+Flat timing on this run's netlists and parasitics (``make flat-timing SIGNOFF_OUT=...`` on copies): functional setup at
+SS -1.8 ps, hold +16.6 ps. The staging clock gates no longer appear; the worst path is now ``fence_kind[1]`` into the
+fence tracker's ready register. The flat run references the ports to a mean arrival of 473 ps, dominated by the banks'
+43,000 registers, while the top's registers sit at about 409 to 430 ps, so every input that ends in a top register
+has 45 to 64 ps less than in the top's own run. The layout's 50 ps allowance covers only the L1 inputs.
+
+First run
+---------
+
 ``signoff run signoff/lsq_top.toml -j 10 --record`` on the routed top of runs/top_route.rst (run 6) with the banks of
 runs/bank_signoff.rst, started right after the bank's SIGNOFF PASS. The configuration then had no [[crossing]] entries.
 
