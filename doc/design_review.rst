@@ -97,8 +97,8 @@ says whether the cover has been run and passed; "open" means it has not yet been
      - One feed point a bump read about 2.7% drop, and a bank's three SRAMs share one bump cell.
      - serious (estimate)
      - Feed points along the straps under each pad, and that corner checked by itself.
-     - sign-off IR at the top: passes, 0.93% on VDD and 1.04% on VSS with a feed point every 3.2 um under each pad
-       (runs/top_signoff.rst, second run)
+     - sign-off IR at the top: passes, 1.12% on VDD and 1.07% on VSS with a feed point every 3.2 um under each pad
+       (runs/top_signoff.rst, third run)
    * - R15
      - West and South pins did not fit one layer in their windows.
      - minor

@@ -148,3 +148,23 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - IR 0.93% and 1.04% of the 2% share
+   * - top_route.rst (run 11)
+     - a9f90b7
+     - lsq_top
+     - routed, GDS, ECO
+     - +3.3 (flow, L1 inputs 50 ps early)
+     - 0
+     - +6.6 (FF, flow)
+     - 6,169 (global route)
+     - 0
+     - 45,433 cells, 81% of the die
+   * - top_signoff.rst (third run)
+     - a9f90b7
+     - lsq_top
+     - whole sign-off: drc failed (M4.W.3); stale pending rows
+     - +22.4 (sign-off)
+     - 0
+     - +6.6 (FF, sign-off)
+     - 0
+     - 0
+     - IR 1.12% and 1.07% of the 2% share; flat +16.8

@@ -121,3 +121,17 @@ miss from ``drn_ready``, and paths into the far banks that the flow's repair lea
      - Four staging gates with the original enable, each behind a smaller tree (clocked at 271 ps, 20 ps later than the
        single gate). The ECO swapped 29 cells on paths within 10 ps to SLVT, launching scan flops included, and took
        back any swap that left hold under 5 ps. 44,997 cells, 26,610 of them buffers, 80% of the die.
+   * - 11
+     - 9945822, e0519a1, a9f90b7
+     - final and ECO
+     - +3.3 (flow, L1 inputs 50 ps early)
+     - +6.6, +6.6 in the shift mode
+     - 0
+     - Every scan chain ends on a core_clk register, and the stacks from the rails to M7 take the 78 nm cut pitch. Global
+       route left 6,169 gcells of overflow on M2, M4 and M6 in the spine, which detailed routing cleared. The ECO found
+       -19.9 ps, swapped 120 cells to SLVT (to -6.5 ps) and its repair on the routed database reached +3.3 ps. The
+       top's SLVT share is now 24.3% against 25%: the swap has no cap yet. 45,433 cells, 27,028 of them buffers.
+
+Global routing of the top ended with overflow in runs 9 to 11 (6,169 to 8,837 gcells on M2, M4 and M6 along the
+spine), and detailed routing cleared it in runs 10 and 11 but not in run 9. The flow goes on to detailed routing
+regardless, where it should stop; the spine's density is the cause to work on.

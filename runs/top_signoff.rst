@@ -1,6 +1,70 @@
 Top, whole sign-off
 ===================
 
+Third run
+---------
+
+``signoff run signoff/lsq_top.toml -j 8 --record`` on the top of runs/top_route.rst run 11 (commit a9f90b7: chains end
+on core_clk registers, rail stacks at the V6 pitch, shift-mode hold reported by the ECO), with the banks of the second
+bank run. Verdict: SIGNOFF FAIL, 25 checks passed. The figures went to runs/signoff.csv.
+
+* Passed: slack (setup +22.4 ps at SS in the functional mode, hold +6.6 ps at FF in both modes), crossings (every
+  entry matched, no crossing unlisted), gatesim (24 of 24 runs), ir (1.12% on VDD, 1.07% on VSS against 2%), power
+  (133.7 mW with each bank at its own run's 14.26 mW), mutants (29 of 30 and 20 of 20), coverage, bench, equiv, rtl,
+  routing, lvs, levels, goals and the rest.
+* crossings, gatesim and ir failed only on their pending rows, left over from the first run, under which nothing fails
+  any more. The rows were removed after this run, and ``--only crossings,power,ir,gatesim`` was run again with the
+  new list (below).
+* drc, on 207 of the die's 1,032 windows: V6.S.1-2-3 is gone. M4.W.3 remains, 198 markers at the bank's vias onto
+  the register files' supply pins, as in the second run. It is the one open item in signoff/pending.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 421 s
+   FAIL  crossings    5 of 6 items passed, 197 s
+           fail pending/*: nothing fails under the pending row lsq_top:crossings: remove the row
+   FAIL  gatesim      24 of 25 items passed, 1138 s
+           fail pending/final/*: nothing fails under the pending row lsq_top:gatesim:final/*: remove the row
+   FAIL  ir           2 of 3 items passed, 1541 s
+           fail pending/drop/*: nothing fails under the pending row lsq_top:ir:drop/*: remove the row
+   PASS  mutants      2 of 2 items passed, 3018 s
+           note: survivor 22 (all): rtl/lsq_bank_drain.sv:120: '~reset_n' stuck at 0, in the logic of u_bank4.u_drain.u_response_clock_gate.enable
+   FAIL  drc          3 of 4 items passed, 4992 s
+           fail rule/M4.W.3: 198 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (308.57, 96.00) in lsq_top, (307.15, 95.23) in lsq_top, (308.78, 96.00) in lsq_top and 195 more; stock blocks have none
+           note: the deck ran on 207 of the die's 1032 windows; --seed draws others
+   SIGNOFF FAIL lsq_top (not signed off): 25 passed; failed: gatesim, crossings, ir, drc
+
+Flat timing on this run's netlists and parasitics (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +16.8 ps
+     - +18.2 ps
+   * - func
+     - FF
+     - +186.6 ps
+     - +6.2 ps
+   * - shift
+     - SS
+     - +7202.5 ps
+     - +18.2 ps
+   * - shift
+     - FF
+     - +7465.6 ps
+     - +6.2 ps
+
+The worst functional path runs from the load-port steering register to u_bank7's load-valid register. The flat run's
+reference for the ports still lies 45 to 64 ps after the top's own registers, so inputs that end in a top register
+keep less margin in the flat run than the top's run shows; only the L1 inputs have an allowance for it in the layout.
+
+
 Second run
 ----------
 
