@@ -129,7 +129,7 @@ The record of each run is the file named in the first column.
      - 0
      - 44,997 cells, 80% of the die
    * - bank_signoff.rst (second run)
-     - 75e64a9
+     - 60f8dfe
      - lsq_bank
      - whole sign-off: SIGNOFF PASS
      - +37.5 (sign-off)

@@ -4,7 +4,7 @@ Bank, whole sign-off
 Second run, on the rebuilt bank
 -------------------------------
 
-The bank was rebuilt from its unchanged sources on a new machine and signed off again with the bench of commit 75e64a9 (the
+The bank was rebuilt from its unchanged sources on a new machine and signed off again with the bench of commit 60f8dfe (the
 control word undefined until the first ring reset's word has crossed, traffic only after that). ``signoff run
 signoff/lsq_bank.toml -j 6 --record``: **SIGNOFF PASS**, 27 checks passed, the same setup (+37.5 ps at SS) and hold
 (+9.9 ps at FF), 14.26 mW. The run just before, with the bench that still started traffic inside that window, failed

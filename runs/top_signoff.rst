@@ -14,7 +14,7 @@ bank run. Verdict: SIGNOFF FAIL, 25 checks passed. The figures went to runs/sign
   routing, lvs, levels, goals and the rest.
 * crossings, gatesim and ir failed only on their pending rows, left over from the first run, under which nothing fails
   any more. The rows were removed after this run, and ``--only crossings,power,ir,gatesim`` was run again with the
-  new list (below).
+  new list: all four passed (``--out build/signoff/lsq_top.pending``).
 * drc, on 207 of the die's 1,032 windows: V6.S.1-2-3 is gone. M4.W.3 remains, 198 markers at the bank's vias onto
   the register files' supply pins, as in the second run. It is the one open item in signoff/pending.
 
@@ -33,6 +33,13 @@ bank run. Verdict: SIGNOFF FAIL, 25 checks passed. The figures went to runs/sign
            fail rule/M4.W.3: 198 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (308.57, 96.00) in lsq_top, (307.15, 95.23) in lsq_top, (308.78, 96.00) in lsq_top and 195 more; stock blocks have none
            note: the deck ran on 207 of the die's 1032 windows; --seed draws others
    SIGNOFF FAIL lsq_top (not signed off): 25 passed; failed: gatesim, crossings, ir, drc
+
+   # the same layout, --only crossings,power,ir,gatesim with the pending rows removed
+   PASS  crossings    5 of 5 items passed, 102 s
+   PASS  gatesim      24 of 24 items passed, 288 s
+   PASS  power        4 of 4 items passed, 530 s
+   PASS  ir           2 of 2 items passed, 842 s
+   SIGNOFF PARTIAL lsq_top (not signed off): 4 passed
 
 Flat timing on this run's netlists and parasitics (``make flat-timing``):
 
