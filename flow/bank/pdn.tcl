@@ -21,7 +21,27 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M5 straps across each macro reach its M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing $m5_strap_spacing -pitch $macro_strap_pitch -offset 0.5
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# The register file has no layout, so in the merged GDS the M4 enclosure of each via onto its supply pins stands
+# alone, and at the pin's 96 nm it is an even multiple of the M4 width (M4.W.3). Those vias keep one row of cuts
+# and take a 24 nm enclosure, 72 nm in all, inside the pin.
+foreach via [[ord::get_db_block] getVias] {
+    if {![$via hasParams]} {
+        continue
+    }
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] ne "M4"} {
+        continue
+    }
+    set height [expr {2 * [$params getYBottomEnclosure] + [$params getNumCutRows] * [$params getYCutSize] \
+                      + ([$params getNumCutRows] - 1) * [$params getYCutSpacing]}]
+    if {$height % 48 == 0} {
+        $params setYBottomEnclosure [expr {[$params getYBottomEnclosure] - 12}]
+        $via setViaParams $params
+        puts "floorplan: via [$via getName] takes an M4 enclosure [expr {$height - 24}] nm high"
+    }
+}
