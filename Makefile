@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/bank/bank.mk
 -include flow/views/views.mk
 -include flow/top/top.mk
+-include flow/handoff/handoff.mk
 -include model/model.mk
 include flow/checks/checks.mk
 

@@ -1,0 +1,145 @@
+# Hand-off views of lsq_bank and lsq_top, each from its ECO database
+#
+#   make handoff
+
+ifndef BANK_FINAL_DIR
+include flow/bank/bank.mk
+endif
+ifndef BANK_VIEW_LIBS
+include flow/views/views.mk
+endif
+ifndef TOP_FINAL_DIR
+include flow/top/top.mk
+endif
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_STAGE   := 6_eco
+HANDOFF_CORNERS := slow fast typical
+
+BANK_HANDOFF := $(HANDOFF_DIR)/lsq_bank
+TOP_HANDOFF  := $(HANDOFF_DIR)/lsq_top
+BANK_ECO_DB  := $(BANK_FINAL_DIR)/lsq_bank.odb
+TOP_ECO_DB   := $(TOP_FINAL_DIR)/lsq_top.odb
+
+# The level's own rule copies the ECO database together with its DEF, so every step here depends on the DEF. The
+# bank views read the database by name and need it in place first. That order is set for this goal alone, so that
+# the other targets keep building the top on whatever bank is there.
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+$(BANK_ECO_DB): | $(BANK_FINAL_DIR)/lsq_bank.def ;
+endif
+
+# lsq_bank: database, GDS and the views that the top is built on
+$(BANK_HANDOFF)/lsq_bank.odb $(BANK_HANDOFF)/lsq_bank.def &: $(BANK_FINAL_DIR)/lsq_bank.def
+	mkdir -p $(@D)
+	cp $(BANK_ECO_DB) $(BANK_FINAL_DIR)/lsq_bank.def $(@D)
+
+$(BANK_HANDOFF)/lsq_bank.gds: $(BANK_FINAL_DIR)/lsq_bank.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_HANDOFF)/lsq_bank.lef: $(BANK_LEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_HANDOFF)/lsq_bank_%.lib: $(BANK_VIEW_DIR)/lsq_bank_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# the memory release: macro-set script, the views it writes and the rebank note
+handoff_macro_files := $(MACRO_SET_SCRIPT) doc/rebank.rst $(MACRO_LEFS) $(MACRO_LIBS) $(SIM_MACRO_MODELS)
+
+$(addprefix $(BANK_HANDOFF)/,$(notdir $(handoff_macro_files))) &: $(MACRO_DIR)/manifest.txt $(MACRO_SET_SCRIPT) doc/rebank.rst
+	mkdir -p $(BANK_HANDOFF)
+	cp $(handoff_macro_files) $(BANK_HANDOFF)
+
+# lsq_top: database and GDS
+$(TOP_HANDOFF)/lsq_top.odb $(TOP_HANDOFF)/lsq_top.def &: $(TOP_FINAL_DIR)/lsq_top.def
+	mkdir -p $(@D)
+	cp $(TOP_ECO_DB) $(TOP_FINAL_DIR)/lsq_top.def $(@D)
+
+$(TOP_HANDOFF)/lsq_top.gds: $(TOP_FINAL_DIR)/lsq_top.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# lsq_top LEF abstract
+$(TOP_HANDOFF)/lsq_top.lef: $(TOP_FINAL_DIR)/lsq_top.def flow/handoff/abstract.tcl
+	mkdir -p $(@D) $(TOP_DIR)/handoff
+	HANDOFF_DB=$(TOP_ECO_DB) LEF_FILE=$@ \
+	    $(call pnr,flow/handoff/abstract.tcl,$(TOP_DIR)/handoff/abstract.log) \
+	    || { tail -20 $(TOP_DIR)/handoff/abstract.log; exit 1; }
+	grep '^abstract:' $(TOP_DIR)/handoff/abstract.log
+
+# lsq_top Liberty, one session a corner, with the bank's view of the same corner. The functional SDC is read without
+# its driving cells, whose delay every arc would otherwise carry.
+TOP_VIEW_SDC := $(TOP_DIR)/handoff/lsq_top_views.sdc
+
+$(TOP_VIEW_SDC): $(TOP_SDC) $(TOP_FUNC_SDC)
+	mkdir -p $(@D)
+	cat $^ | grep -v '^ *set_driving_cell' > $@
+
+$(TOP_HANDOFF)/lsq_top_%.lib: $(TOP_FINAL_DIR)/lsq_top.def $(BANK_VIEW_DIR)/lsq_bank_%.lib $(TOP_VIEW_SDC) \
+    flow/handoff/timing_model.tcl
+	mkdir -p $(@D)
+	CORNER=$* CORNER_LIB_FILES="$(view_libs_$*)" BLOCK_LIBS="$(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_$*.lib" \
+	HANDOFF_DB=$(TOP_ECO_DB) SDC_FILE=$(TOP_VIEW_SDC) SET_RC_TCL=$(SET_RC_TCL) RCX_RULES=$(RCX_RULES) LIB_FILE=$@ \
+	    $(call pnr,flow/handoff/timing_model.tcl,$(TOP_DIR)/handoff/timing_$*.log) \
+	    || { tail -20 $(TOP_DIR)/handoff/timing_$*.log; exit 1; }
+	grep '^handoff:' $(TOP_DIR)/handoff/timing_$*.log
+
+# final netlist and parasitics of each level
+handoff_netlist = $(1).v $(1).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
+
+$(call handoff_netlist,$(BANK_HANDOFF)/lsq_bank) &: $(BANK_FINAL_DIR)/lsq_bank.def flow/handoff/netlist.tcl
+	mkdir -p $(BANK_HANDOFF) $(BANK_DIR)/handoff
+	HANDOFF_DB=$(BANK_ECO_DB) OUT_PREFIX=$(BANK_HANDOFF)/lsq_bank CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(RCX_RULES) \
+	    $(call pnr,flow/handoff/netlist.tcl,$(BANK_DIR)/handoff/netlist.log) \
+	    || { tail -20 $(BANK_DIR)/handoff/netlist.log; exit 1; }
+	grep '^handoff:' $(BANK_DIR)/handoff/netlist.log
+
+$(call handoff_netlist,$(TOP_HANDOFF)/lsq_top) &: $(TOP_FINAL_DIR)/lsq_top.def flow/handoff/netlist.tcl
+	mkdir -p $(TOP_HANDOFF) $(TOP_DIR)/handoff
+	HANDOFF_DB=$(TOP_ECO_DB) OUT_PREFIX=$(TOP_HANDOFF)/lsq_top CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(RCX_RULES) \
+	    $(call pnr,flow/handoff/netlist.tcl,$(TOP_DIR)/handoff/netlist.log) \
+	    || { tail -20 $(TOP_DIR)/handoff/netlist.log; exit 1; }
+	grep '^handoff:' $(TOP_DIR)/handoff/netlist.log
+
+# SDC of each mode, as sign-off reads them
+$(BANK_HANDOFF)/lsq_bank_func.sdc: flow/constraints/lsq_bank.sdc flow/constraints/lsq_bank_func.sdc
+$(BANK_HANDOFF)/lsq_bank_shift.sdc: flow/constraints/lsq_bank_shift.sdc
+$(TOP_HANDOFF)/lsq_top_func.sdc: $(TOP_SDC) $(TOP_FUNC_SDC)
+$(TOP_HANDOFF)/lsq_top_shift.sdc: $(TOP_SHIFT_SDC)
+
+$(HANDOFF_DIR)/%.sdc:
+	mkdir -p $(@D)
+	cat $^ > $@
+
+# Manifest entries are NAME=SOURCE or NAME=SOURCE,SCRIPT, with + between several sources.
+bank_handoff_files := \
+    lsq_bank.odb=$(BANK_ECO_DB) lsq_bank.def=$(BANK_FINAL_DIR)/lsq_bank.def lsq_bank.gds=$(BANK_FINAL_DIR)/lsq_bank.gds \
+    lsq_bank.lef=$(BANK_ECO_DB),flow/views/abstract.tcl \
+    $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).lib=$(BANK_ECO_DB),flow/views/timing_model.tcl) \
+    $(foreach name,lsq_bank.v lsq_bank.pg.v $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).spef), \
+        $(name)=$(BANK_ECO_DB),flow/handoff/netlist.tcl) \
+    lsq_bank_func.sdc=flow/constraints/lsq_bank.sdc+flow/constraints/lsq_bank_func.sdc \
+    lsq_bank_shift.sdc=flow/constraints/lsq_bank_shift.sdc \
+    $(foreach file,$(handoff_macro_files),$(notdir $(file))=$(file))
+
+top_handoff_files := \
+    lsq_top.odb=$(TOP_ECO_DB) lsq_top.def=$(TOP_FINAL_DIR)/lsq_top.def lsq_top.gds=$(TOP_FINAL_DIR)/lsq_top.gds \
+    lsq_top.lef=$(TOP_ECO_DB),flow/handoff/abstract.tcl \
+    $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).lib=$(TOP_ECO_DB)+$(BANK_VIEW_DIR)/lsq_bank_$(corner).lib,flow/handoff/timing_model.tcl) \
+    $(foreach name,lsq_top.v lsq_top.pg.v $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).spef), \
+        $(name)=$(TOP_ECO_DB),flow/handoff/netlist.tcl) \
+    lsq_top_func.sdc=$(TOP_SDC)+$(TOP_FUNC_SDC) lsq_top_shift.sdc=$(TOP_SHIFT_SDC)
+
+bank_handoff_names := $(foreach entry,$(bank_handoff_files),$(firstword $(subst =, ,$(entry))))
+top_handoff_names  := $(foreach entry,$(top_handoff_files),$(firstword $(subst =, ,$(entry))))
+
+$(BANK_HANDOFF)/manifest.txt: $(addprefix $(BANK_HANDOFF)/,$(bank_handoff_names)) flow/handoff/manifest.tcl
+	tclsh flow/handoff/manifest.tcl $(BANK_HANDOFF) lsq_bank $(HANDOFF_STAGE) $(bank_handoff_files)
+
+$(TOP_HANDOFF)/manifest.txt: $(addprefix $(TOP_HANDOFF)/,$(top_handoff_names)) flow/handoff/manifest.tcl
+	tclsh flow/handoff/manifest.tcl $(TOP_HANDOFF) lsq_top $(HANDOFF_STAGE) $(top_handoff_files)
+
+handoff: $(BANK_HANDOFF)/manifest.txt $(TOP_HANDOFF)/manifest.txt
+.PHONY: handoff
