@@ -392,6 +392,33 @@ port transfers.
      - The load replays, except the operation at the ROB head, which takes the kept entry.
    * - Flush requests from several banks in one cycle
      - The oldest is presented. Younger ones are covered by the squash that it causes.
+   * - Store queue full, and other flush candidates in the same bank and cycle (a violation by that store, or a
+       load-load check)
+     - The bank presents one flush, for the oldest candidate. A violating load is younger than the store, so the
+       store's flush (cause 1) is the one presented, and the squash that it causes covers the load.
+   * - Store data whose store was not kept (its store queue was full, or it was squashed)
+     - The data are dropped and ``sd_ready`` stays high. The ROB issues the store and its data again.
+   * - Snoop and a committed store of its line that its bank has not yet read for draining
+     - Nothing happens. The store keeps forwarding and drains as usual.
+   * - Snoop presented before a committed store's ``drn_`` transfer, same line
+     - The order is free. The bank reads the store for its drain some cycles before the ``drn_`` transfer, and a snoop
+       that reaches the bank after that read marks the store lost, as for a drained store above. A later overlapping load may
+       therefore hit on the store or replay. From the ``drn_`` transfer on, a snoop always marks it lost.
+   * - Acknowledgement and a load that overlaps the acknowledged store
+     - A load transferred up to one cycle after the ``ack_`` transfer still finds the store (a hit, or a replay if the
+       store is lost). A load transferred two or more cycles after it misses. The L1 holds the store's bytes by then,
+       so a hit and a miss give the same data.
+   * - Acknowledgement and the next drain to the same line
+     - The younger drain's ``drn_valid`` rises three cycles after the ``ack_`` transfer at the earliest.
+   * - Parity errors in two banks in one cycle
+     - STATUS bits 3:1 name the lower-numbered bank. Errors after the first change neither field until
+       ``clear_error``.
+   * - Two writes to CTRL while the control word is crossing
+     - The core side may never see the first value. It always ends with the last value written.
+   * - A ring packet that arrives while the node still holds the previous one
+     - ``ring_in_ready`` falls after the third byte of a packet and rises again once the previous outgoing packet has
+       left and this one has moved to the output, so the node holds one packet in and one out. No byte is dropped, and
+       packets leave in arrival order.
    * - Core reset and any transfer
      - See Resets.
 
