@@ -288,7 +288,8 @@ the register file's views that it writes, and the rebank note (doc/rebank.rst).
      - the block's own timing, as signed off
      - func, shift
 
-The top's LEF closes M1 to M7 over the whole block, except a strip as deep as the pins along each edge that carries
+The top's views are written in the functional mode, with ``scan_en`` and ``test_mode`` at 0, so they hold no shift
+paths, and the bank's are written with ``scan_en`` free. The top's LEF closes M1 to M7 over the whole block, except a strip as deep as the pins along each edge that carries
 pins on that layer and the M6 bands above. M8 is closed where the mesh straps lie, and M9 carries only the supply
 pins. The bank's LEF is the one the top is built on.
 

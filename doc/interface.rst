@@ -405,9 +405,9 @@ port transfers.
        that reaches the bank after that read marks the store lost, as for a drained store above. A later overlapping load may
        therefore hit on the store or replay. From the ``drn_`` transfer on, a snoop always marks it lost.
    * - Acknowledgement and a load that overlaps the acknowledged store
-     - A load transferred up to one cycle after the ``ack_`` transfer still finds the store (a hit, or a replay if the
-       store is lost). A load transferred two or more cycles after it misses. The L1 holds the store's bytes by then,
-       so a hit and a miss give the same data.
+     - A load transferred up to one cycle after the ``ack_`` transfer still sees the store in its forwarding search,
+       with the outcomes under Loads (a replay if the store is lost). A load transferred two or more cycles after it no
+       longer sees the store. The L1 holds the store's bytes by then, so a hit and a miss give the same data.
    * - Acknowledgement and the next drain to the same line
      - The younger drain's ``drn_valid`` rises three cycles after the ``ack_`` transfer at the earliest.
    * - Parity errors in two banks in one cycle
