@@ -33,16 +33,16 @@ early-lsq_bank: $(BANK_DIR)/2_place.odb
 early-lsq_top: $(TOP_DIR)/2_place.odb
 	$(SIGNOFF) run signoff/lsq_top.toml --early $(TOP_DIR)/2_place.def --out build/signoff/lsq_top.early
 
-# floorplan and scan targets of each placed level
+# floorplan, scan and SLVT targets of each final level
 target_env = TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)"
 
-targets-lsq_bank: $(BANK_DIR)/2_place.odb
-	LEVEL=lsq_bank DEF_FILE=$(BANK_DIR)/2_place.def SETTINGS=flow/bank/settings.tcl MACRO_LEFS="$(MACRO_LEFS)" \
+targets-lsq_bank: $(BANK_FINAL_DIR)/lsq_bank.def
+	LEVEL=lsq_bank DEF_FILE=$(BANK_FINAL_DIR)/lsq_bank.def SETTINGS=flow/bank/settings.tcl MACRO_LEFS="$(MACRO_LEFS)" \
 	    $(target_env) $(call view,flow/checks/targets.tcl,$(BANK_DIR)/reports/targets.log); \
 	    status=$$?; grep -E '^(PASS|FAIL|targets)' $(BANK_DIR)/reports/targets.log; exit $$status
 
-targets-lsq_top: $(TOP_DIR)/2_place.odb
-	LEVEL=lsq_top DEF_FILE=$(TOP_DIR)/2_place.def SETTINGS=flow/top/settings.tcl MACRO_LEFS="$(MACRO_LEFS) $(BANK_LEF)" \
+targets-lsq_top: $(TOP_FINAL_DIR)/lsq_top.def
+	LEVEL=lsq_top DEF_FILE=$(TOP_FINAL_DIR)/lsq_top.def SETTINGS=flow/top/settings.tcl MACRO_LEFS="$(MACRO_LEFS) $(BANK_LEF)" \
 	    $(target_env) $(call view,flow/checks/targets.tcl,$(TOP_DIR)/reports/targets.log); \
 	    status=$$?; grep -E '^(PASS|FAIL|targets)' $(TOP_DIR)/reports/targets.log; exit $$status
 
@@ -56,7 +56,18 @@ targets-check-fails: $(BANK_DIR)/2_place.odb
 	    echo "the target check passed a macro facing east"; exit 1; fi
 	grep '^FAIL macros' build/checks/turned_macro.log
 
-checks-fail: targets-check-fails macros-check-fails
+# The target check must fail on a bank whose cells are all SLVT.
+slvt-check-fails: $(BANK_FINAL_DIR)/lsq_bank.def
+	mkdir -p build/checks
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$1 == "-" && $$3 !~ /^(FILL|DECAP|TAPCELL)/ { sub(/_ASAP7_75t_(L|R)$$/, "_ASAP7_75t_SL", $$3) } { print }' \
+	    $(BANK_FINAL_DIR)/lsq_bank.def > build/checks/all_slvt.def
+	if LEVEL=lsq_bank DEF_FILE=build/checks/all_slvt.def SETTINGS=flow/bank/settings.tcl MACRO_LEFS="$(MACRO_LEFS)" \
+	    $(target_env) $(call view,flow/checks/targets.tcl,build/checks/all_slvt.log); then \
+	    echo "the target check passed a bank of SLVT cells"; exit 1; fi
+	grep '^FAIL slvt_share' build/checks/all_slvt.log
+
+checks-fail: targets-check-fails slvt-check-fails macros-check-fails
 
 # router violations and slack of each level's last routed stage, against signoff/pending
 closure-lsq_bank: $(BANK_FINAL_DIR)/lsq_bank.def
@@ -115,5 +126,5 @@ ci-layout:
 ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
     equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x checks-fail checks-bad-inputs
 
-.PHONY: signoff bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails closure-check-fails flat-timing \
+.PHONY: signoff bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails slvt-check-fails closure-check-fails flat-timing \
     $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) coverage-$(level) early-$(level) targets-$(level) closure-$(level))

@@ -32,6 +32,23 @@ proc slvt_master {master} {
 
 # A swap that takes hold below the floor (ps) is taken back. Sign-off read hold 0.9 ps worse than the flow did.
 set eco_hold_floor 5
+
+# SLVT share of the logic cells, counted as the target check counts it; the swap stops at the cap
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILL|DECAP|TAPCELL)} $name]} {
+        continue
+    }
+    incr logic_cells
+    if {[string match *_SL $name]} {
+        incr slvt_cells
+    }
+}
+set slvt_limit [expr {int(floor($eco_slvt_cap * $logic_cells / 100.0))}]
+puts [format "eco: %d of %d cells SLVT (%.2f%%), the swap stops at %d (%.1f%%)" $slvt_cells $logic_cells \
+    [expr {100.0 * $slvt_cells / $logic_cells}] $slvt_limit $eco_slvt_cap]
 for {set round 1} {$round <= 3} {incr round} {
     set swapped 0
     foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
@@ -43,7 +60,7 @@ for {set round 1} {$round <= 3} {incr round} {
             }
             set old_master [$inst getMaster]
             set master [slvt_master $old_master]
-            if {$master eq "NULL"} {
+            if {$master eq "NULL" || $slvt_cells >= $slvt_limit} {
                 continue
             }
             $inst swapMaster $master
@@ -51,11 +68,12 @@ for {set round 1} {$round <= 3} {incr round} {
                 $inst swapMaster $old_master
             } else {
                 incr swapped
+                incr slvt_cells
             }
         }
     }
-    puts [format "eco: SLVT swap round %d, %d cells, setup WNS %.1f ps, hold WNS %.1f ps" $round $swapped \
-        [sta::worst_slack -max] [sta::worst_slack -min]]
+    puts [format "eco: SLVT swap round %d, %d cells, setup WNS %.1f ps, hold WNS %.1f ps, SLVT %.2f%%" $round $swapped \
+        [sta::worst_slack -max] [sta::worst_slack -min] [expr {100.0 * $slvt_cells / $logic_cells}]]
     if {$swapped == 0} {
         break
     }

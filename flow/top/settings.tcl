@@ -70,6 +70,8 @@ set hold_margin       10
 # ECO: paths into the banks with less setup slack than this (ps) get SLVT cells, since sign-off read the routed top
 # 2.2 ps worse than the flow's own timing
 set eco_swap_margin   10
+# The swap stops at this SLVT share of the logic cells (%), a point under the specification's 25%
+set eco_slvt_cap      24.0
 
 # scan
 set scan_chains       4
