@@ -98,9 +98,24 @@ flat-timing-%:
 	    TOP_SPEF=$(SIGNOFF_OUT)/lsq_top/parasitics/$(flat_corner).spef BANK_SPEF=$(SIGNOFF_OUT)/lsq_bank/parasitics/$(flat_corner).spef \
 	    SDC_FILES="$(if $(filter func,$(flat_mode)),flow/constraints/lsq_top.sdc flow/constraints/lsq_top_func.sdc,flow/constraints/lsq_top_shift.sdc)" \
 	    $(call pnr,flow/checks/flat_timing.tcl,build/checks/flat/$*.log); \
-	    status=$$?; grep '^flat timing:' build/checks/flat/$*.log; exit $$status
+	    status=$$?; grep -E '^(flat timing|port group):' build/checks/flat/$*.log; exit $$status
 
 flat-timing: flat-timing-func-SS flat-timing-func-FF flat-timing-shift-SS flat-timing-shift-FF
+
+# the same figures for the top alone on the bank's views, against which the flat run's port groups are compared
+top-timing-%:
+	mkdir -p build/checks/flat
+	$(eval flat_mode := $(word 1,$(subst -, ,$*)))
+	$(eval flat_corner := $(word 2,$(subst -, ,$*)))
+	TOP_NETLIST=$(SIGNOFF_OUT)/lsq_top/layout/final.v BANK_NETLIST= MODE=$(flat_mode) CORNER=$(flat_corner) \
+	    LIB_FILES="$(if $(filter SS,$(flat_corner)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIBS) \
+	        $(BANK_VIEW_DIR)/lsq_bank_$(if $(filter SS,$(flat_corner)),slow,fast).lib" \
+	    TOP_SPEF=$(SIGNOFF_OUT)/lsq_top/parasitics/$(flat_corner).spef \
+	    SDC_FILES="$(if $(filter func,$(flat_mode)),flow/constraints/lsq_top.sdc flow/constraints/lsq_top_func.sdc,flow/constraints/lsq_top_shift.sdc)" \
+	    $(call pnr,flow/checks/flat_timing.tcl,build/checks/flat/top-$*.log); \
+	    status=$$?; grep -E '^(flat timing|port group):' build/checks/flat/top-$*.log; exit $$status
+
+port-groups: flat-timing-func-SS flat-timing-func-FF top-timing-func-SS top-timing-func-FF
 
 # the whole sign-off of both levels, the bank first since the top's levels check reads its run, then the project's own
 # scripts on the signed-off layouts
@@ -127,4 +142,5 @@ ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure
     equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x checks-fail checks-bad-inputs
 
 .PHONY: signoff bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails slvt-check-fails closure-check-fails flat-timing \
+    port-groups \
     $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) coverage-$(level) early-$(level) targets-$(level) closure-$(level))

@@ -317,8 +317,25 @@ Clock tree
 ``core_clk`` enters at the middle of the North edge and runs down the middle channel on M7 to the spine's centre, then
 as a balanced trunk along the spine to four taps, one for each bank column. Each tap feeds the clock pins of its two
 banks and the spine registers near it. The top's tree reaches the bank pins earlier than the spine registers by the
-banks' own insertion delay, which their timing views give, so that registers on both sides of every top-to-bank path
-see the same mean arrival. ``ring_clk`` enters at the middle of the South edge and feeds only the ring node.
+banks' own insertion delay, so that registers on both sides of every top-to-bank path see the same mean arrival.
+``ring_clk`` enters at the middle of the South edge and feeds only the ring node.
+
+The bank's timing view gives only its shortest and longest tree path, and the shortest (167.5 ps) lies 15 ps ahead of
+the earliest register clock pin. At SS the midpoint of the two is 180.2 ps at zero input slew, while the mean over the bank's
+5,371 register clock pins is 187.1 ps. The view session therefore writes that mean beside the view, and the top aligns
+with it. The view's delays carry no derate, so the top compares arrivals without the 5% derate as well. With the
+midpoint and the derated arrivals, the banks' registers came 18.2 ps after the top's in the flat run of the whole block
+(means of 478.8 ps against 460.6 ps at SS, late arrivals, on the layout of the second whole top run).
+
+The alignment works tap by tap, one delay buffer (about 24 ps) at a time, to a tolerance of 12 ps. A tap whose
+banks' registers come late gets delay buffers in front of its own register trees, the taps are then aligned with the
+latest, and a bank pin that comes early gets delay buffers in front of it.
+
+Sign-off references every core_clk port to the mean clock arrival at the registers of the layout it reads. For the top
+alone that is the mean over the top's 4,600 registers, and for the whole block it is the mean over about 47,600, of
+which 43,000 sit in the banks. Aligned within the tolerance, the two references lie at most 12 ps apart, in either
+direction. The top's layout constraints therefore give every core_clk input and output port 12 ps less than its
+budget, so that the layout closes ports for both runs.
 
 Power
 -----

@@ -27,11 +27,23 @@ proc table_value {table slew} {
     return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-# mean clock arrival at the bank's registers, as the midpoint of its shortest and longest tree path
+# mean clock arrival at the bank's registers: the midpoint of its view's shortest and longest tree path, moved by
+# what the mean beside the view lies from that midpoint at zero slew
 proc bank_insertion {lib_file slew} {
-    set early [table_value [bank_insertion_table $lib_file min] $slew]
-    set late [table_value [bank_insertion_table $lib_file max] $slew]
-    return [expr {($early + $late) / 2.0}]
+    set early_table [bank_insertion_table $lib_file min]
+    set late_table [bank_insertion_table $lib_file max]
+    set clock_file [file rootname $lib_file].clock
+    if {![file exists $clock_file]} {
+        error "clock report: no mean clock arrival beside $lib_file"
+    }
+    set channel [open $clock_file r]
+    set text [read $channel]
+    close $channel
+    if {![regexp {register_mean_ps\s+([-0-9.]+)} $text - register_mean]} {
+        error "clock report: no register_mean_ps in $clock_file"
+    }
+    set offset [expr {$register_mean - ([table_value $early_table 0] + [table_value $late_table 0]) / 2.0}]
+    return [expr {([table_value $early_table $slew] + [table_value $late_table $slew]) / 2.0 + $offset}]
 }
 
 # late rising arrival of core_clk at a pin, or nothing for a pin on another clock
@@ -104,6 +116,9 @@ proc arrival_summary {pins corner} {
     return [list $count [expr {$count ? $sum / $count : 0.0}] $low $high]
 }
 
+# The view's delays carry no derate, so the arrivals here are taken without one too.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 set clock_report $::env(REPORT_DIR)/${stage}_clock.rpt
 set channel [open $clock_report w]
 puts $channel [format "%-6s %-4s %-18s %9s %9s %9s %9s %10s %7s %9s %9s" \
@@ -126,4 +141,5 @@ foreach corner $corners {
     }
 }
 close $channel
+read_constraints
 puts "clocks: [exec cat $clock_report]"

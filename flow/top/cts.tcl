@@ -178,6 +178,66 @@ proc tap_mean {tap} {
     return [lindex [arrival_summary [lindex [tap_sinks $tap] 0] slow] 1]
 }
 
+# The alignment below compares arrivals with the bank view's delays, which carry no derate.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set slow_lib [lindex [lsearch -all -inline $::env(SLOW_LIB_FILES) *lsq_bank_slow.lib] 0]
+
+# mean clock arrival at the registers of a tap's banks
+proc bank_mean {tap} {
+    set arrivals {}
+    foreach pin [lindex [tap_sinks $tap] 1] {
+        set slew [get_property -object_type pin [get_pins $pin] slew_max_rise]
+        lappend arrivals [expr {[pin_arrival $pin slow] + [bank_insertion $::slow_lib $slew]}]
+    }
+    return [expr {[tcl::mathfunc::max {*}$arrivals]}]
+}
+
+# Loads of the first net below a tap that fans out, other than those whose tree reaches a bank's clock pin
+proc register_loads {tap} {
+    set net [[$tap findITerm Y] getNet]
+    set loads [net_sinks $net]
+    while {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        set loads [net_sinks $net]
+    }
+    set registers {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            continue
+        }
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [lindex [tap_sinks $inst] 1] ne {}} {
+            continue
+        }
+        lappend registers [pin_name $iterm]
+    }
+    return [list $net $registers]
+}
+
+# A tap whose banks' registers come later than its own gets delay buffers in front of its
+# register trees, so that both sides of a path between the top and a bank see the same mean.
+foreach tap $taps {
+    for {set step 0} {$step < $clock_delay_steps} {incr step} {
+        set late [expr {[bank_mean $tap] - [tap_mean $tap]}]
+        if {$late < $clock_tolerance} {
+            break
+        }
+        lassign [register_loads $tap] net loads
+        if {$loads eq {}} {
+            error "cts: no register tree below [$tap getName] to delay"
+        }
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        lassign [$driver getLocation] x y
+        set name "clock_delay_[incr ::clock_delays]"
+        set buffer [insert_buffer -load_pins $loads -buffer_cell $::clock_delay_buffer \
+            -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name]
+        set_dont_touch [get_cells [$buffer getName]]
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s registers %.1f ps ahead of its banks' after %d delay buffers" [$tap getName] $late $step]
+}
+
 # The tap trees differ in load, so a tap whose registers come early gets delay buffers in
 # front of it until it is within the tolerance of the latest tap.
 set latest [tcl::mathfunc::max {*}[lmap tap $taps {tap_mean $tap}]]
@@ -192,10 +252,7 @@ foreach tap $taps {
     puts [format "cts: %s registers %.1f ps early after %d delay buffers" [$tap getName] $early $step]
 }
 
-# The plan aligns the bank's mean insertion delay, the midpoint of its view's shortest and
-# longest tree path, with the mean arrival at the registers of the same tap. A bank's
-# clock pin that comes early gets delay buffers in front of it.
-set slow_lib [lindex [lsearch -all -inline $::env(SLOW_LIB_FILES) *lsq_bank_slow.lib] 0]
+# A bank's clock pin whose registers come early gets delay buffers in front of it.
 foreach tap $taps {
     set mean [tap_mean $tap]
     foreach pin [lindex [tap_sinks $tap] 1] {
@@ -210,6 +267,7 @@ foreach tap $taps {
         puts [format "cts: %s %.1f ps early after %d delay buffers" $pin $early $step]
     }
 }
+read_constraints
 
 # Repairs leave the trunk, the delay buffers and their nets as they are. Left free, a design
 # repair on global routes put slew buffers into the trunk, whose east half then came 27 ps

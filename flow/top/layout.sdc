@@ -13,8 +13,24 @@ set_case_analysis 0 [get_ports test_mode]
 # from the level's own constraints.
 set_false_path -setup -from [get_ports scan_en]
 
-# The flat run of the whole block references the core-side ports to a mean clock arrival that also counts the banks'
-# registers, which come about 47 ps after the top's own. The L1 inputs feed the drain sequencer's logic in the top, so
-# the layout gives them 50 ps less than their budget, and the flat run keeps the slack that the top's own run shows.
-set flat_reference [at_mean_arrival core_clk]
-set_input_delay {*}$flat_reference -max 485 [get_ports -filter "direction == input" {drn_* ack_*}]
+# The flat run of the whole block references the ports to the mean clock arrival over every register, nearly all of
+# them in the banks, and the top's own run to the mean over the top's registers. The tree aligns the two within its
+# tolerance of 12 ps, so the layout gives every core_clk port 12 ps less than its budget, and both runs then pass.
+set port_allowance 12
+set core [at_mean_arrival core_clk]
+foreach {patterns input_budget output_budget} {
+    {ld0_* ld1_* st_* sd_* res0_* res1_*} 390 390
+    {rob_* fence_* flush_*} 470 435
+    {snp_*} 350 350
+    {drn_* ack_*} 435 435
+    {core_rst_n test_mode scan_en scan_in[*] scan_out[*]} 435 435
+} {
+    set inputs [get_ports -filter "direction == input" $patterns]
+    set outputs [get_ports -filter "direction == output" $patterns]
+    if {[llength $inputs]} {
+        set_input_delay {*}$core -max [expr {$input_budget + $port_allowance}] $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$core -max [expr {$output_budget + $port_allowance}] $outputs
+    }
+}

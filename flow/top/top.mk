@@ -123,6 +123,7 @@ top_timed_env = $(top_layout_env) MACRO_LIBS="$(MACRO_LIBS)" SHIFT_SDC_FILE=$(TO
     SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(BANK_VIEW_DIR)/lsq_bank_slow.lib" \
     FAST_LIB_FILES="$(FAST_LIB_FILES) $(BANK_VIEW_DIR)/lsq_bank_fast.lib"
 TOP_TIMED_INPUTS := $(TOP_FLOW) $(TOP_SHIFT_SDC) $(BANK_VIEW_DIR)/lsq_bank_slow.lib $(BANK_VIEW_DIR)/lsq_bank_fast.lib \
+    $(BANK_VIEW_DIR)/lsq_bank_slow.clock $(BANK_VIEW_DIR)/lsq_bank_fast.clock \
     flow/common/report.tcl
 
 # clock tree, setup and hold repair at the slow and the fast corner

@@ -37,3 +37,30 @@ if {$routed} {
 
 write_timing_model -library_name lsq_bank_$::env(CORNER) -cell_name lsq_bank $::env(LIB_FILE)
 puts "views: $::env(CORNER) view written to $::env(LIB_FILE)"
+
+# The view's clock tree paths give only the earliest and latest register, and the earliest is a clock gate well ahead
+# of the rest. The top aligns its own registers with the mean of the bank's, so the mean goes beside the view, taken
+# without derates at the zero input slew of this session, as the view's first table entry is.
+if {$direct_sinks <= 16} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set count 0
+    set sum 0.0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e9} {
+            continue
+        }
+        incr count
+        set sum [expr {$sum + $arrival}]
+    }
+    if {$count == 0} {
+        error "views: no register clock pin has an arrival"
+    }
+    set clock_file [file rootname $::env(LIB_FILE)].clock
+    set channel [open $clock_file w]
+    puts $channel [format "register_mean_ps %.2f" [expr {$sum / $count}]]
+    puts $channel "registers $count"
+    close $channel
+    puts [format "views: mean clock arrival at %d register clock pins %.1f ps, in %s" $count [expr {$sum / $count}] $clock_file]
+}

@@ -20,6 +20,7 @@ BANK_VIEW_SDC    ?= flow/constraints/lsq_bank.sdc
 
 BANK_LEF       := $(BANK_VIEW_DIR)/lsq_bank.lef
 BANK_VIEW_LIBS := $(foreach corner,slow fast typical,$(BANK_VIEW_DIR)/lsq_bank_$(corner).lib)
+BANK_VIEW_CLOCKS := $(BANK_VIEW_LIBS:.lib=.clock)
 
 # Each view's arcs would otherwise count the port driver's delay, which the top
 # already has in its own cells.
@@ -52,5 +53,9 @@ $(BANK_VIEW_DIR)/lsq_bank_%.lib: $(VIEW_SDC_FILE)
 	    || { tail -20 $(BANK_VIEW_DIR)/timing_$*.log; exit 1; }
 	grep '^views:' $(BANK_VIEW_DIR)/timing_$*.log
 
-bank-views: $(BANK_LEF) $(BANK_VIEW_LIBS)
+# the mean clock arrival at the bank's registers, written beside each view
+$(BANK_VIEW_DIR)/lsq_bank_%.clock: $(BANK_VIEW_DIR)/lsq_bank_%.lib
+	test -s $@
+
+bank-views: $(BANK_LEF) $(BANK_VIEW_LIBS) $(BANK_VIEW_CLOCKS)
 .PHONY: bank-views
