@@ -20,7 +20,7 @@ SYNTH_EFFORT  ?= medium
 # $(call pnr,SCRIPT,LOG)
 pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
-# Settings of the router that OpenROAD's commands don't reach, sourced by the top's stages after the design is read.
+# Settings of the router that OpenROAD's commands don't reach, sourced by the top's routing stage.
 PNR_SETUP ?= tools/pnr_setup.tcl
 
 # Pictures and checks that read a DEF (the router's own database is not readable there).
