@@ -135,6 +135,55 @@ in stage 4. The top presents the oldest of the eight banks' requests, seven cycl
 The pick compares every pair of requests by ROB distance in stage 7, because it did not fit with the spine wire in
 stage 6.
 
+Replays
+~~~~~~~
+
+A load can be told to replay in three places. The top replays it in stage 2 when a barrier holds loads or when it is
+the younger of two loads to one bank. The bank replays it in stage 3 when its load queue has no room, when the store
+search or the snoop of the same cycle meets it, or when the youngest older overlapping store cannot forward (it covers
+only part of the load, has no data, is an SC or AMO, is marked lost, or forwarding is disabled). In stages 4 and 5 it
+replays when a later store search or snoop meets its load queue entry, when a drain took the store-data read port, or
+when the forwarded word fails its parity check. Each of these is an outcome that the Loads section of the Inshore-LSQ
+interface gives. The design has no replay for an older store whose address has not arrived (a load that performs ahead
+of it is flushed later), and the line hold only holds drains.
+
+The testbench counts every replay under the first of these causes that applies, in the order above. In its random run
+(``+test=random +seed=1``) 2,063 of the 2,682 results that were not killed were replays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Replays
+   * - barrier holds the load
+     - 1,923
+   * - barrier complete at the ports, not yet released
+     - 45
+   * - younger of two loads in one bank
+     - 22
+   * - store search in the same cycle
+     - 2
+   * - snoop in the same cycle
+     - 4
+   * - youngest older store covers part of the load
+     - 29
+   * - youngest older store has no data
+     - 1
+   * - youngest older store is an SC or AMO
+     - 18
+   * - youngest older store is lost
+     - 4
+   * - snoop in stage 4 or 5
+     - 15
+
+The other causes (full load queue, forwarding disabled, read port, parity, store search in stage 4 or 5) did not occur
+in that run, 14 replays had more than one cause, and none had no cause. Barriers make 95% of the replays. The random
+run puts a fence in 1% of its operations and an acquire or release record on about as many again, and its issue model
+sends a replayed load again 5 to 17 cycles after the result, so a load that waits behind a barrier for older operations
+to retire replays many times. The 45 of the second row were presented after the barrier's conditions had been met at the
+ports but before it completed. A barrier completes only once the commit-order queue's head has reached it, which is after
+every older committed store has been issued, and the interface leaves that delay open.
+
 Commit, drain and ordering
 --------------------------
 
