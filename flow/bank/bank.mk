@@ -109,7 +109,7 @@ $(BANK_DIR)/3_cts.odb: $(BANK_DIR)/3_cts.sum
 
 # global route, repair on its wires, detailed route
 $(BANK_DIR)/4_route.sum: $(BANK_DIR)/3_cts.odb FORCE
-	$(call content_sum,$(BANK_DIR)/3_cts.odb $(BANK_FLOW) flow/bank/route.tcl flow/common/report.tcl,$(FAST_LIB_FILES))
+	$(call content_sum,$(BANK_DIR)/3_cts.odb $(BANK_FLOW) flow/bank/route.tcl flow/common/overflow.tcl flow/common/report.tcl,$(FAST_LIB_FILES))
 
 $(BANK_DIR)/4_route.odb: $(BANK_DIR)/4_route.sum
 	@echo "routing: log in $(BANK_DIR)/4_route.log"

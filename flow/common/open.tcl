@@ -41,3 +41,8 @@ proc read_constraints {} {
 read_constraints
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# the tool layer's own settings, where a level asks for them
+if {[info exists ::env(PNR_SETUP)] && $::env(PNR_SETUP) ne ""} {
+    source $::env(PNR_SETUP)
+}
