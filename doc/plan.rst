@@ -148,7 +148,8 @@ interface gives. The design has no replay for an older store whose address has n
 of it is flushed later), and the line hold only holds drains.
 
 The testbench counts every replay under the first of these causes that applies, in the order above. In its random run
-(``+test=random +seed=1``) 2,063 of the 2,682 results that were not killed were replays:
+(``+test=random +seed=1``, in Verilator as the sign-off runs it, run record "Bench: surviving mutants and replay
+causes") 2,063 of the 2,682 results that were not killed were replays:
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,267 @@
+Bench: surviving mutants and replay causes
+==========================================
+
+Surviving mutants
+-----------------
+
+The mutation check of the sign-off left four survivors in the bank's draw of 30 and one in its control draw of 20, and
+one in the top's draw of 30. We worked out for each what it changes at the ports and added a directed test where
+something changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What it does at the ports
+     - Answer
+   * - bank 1
+     - ``performed_q`` of load queue entry 11 is set in every cycle out of reset
+     - a load in entry 11 counts as performed while still in stages 4 and 5, so a store search one or two cycles
+       after it flushes it instead of making it replay, and a snoop marks it instead of making it replay
+     - in-flight sweep (run snoops)
+   * - bank 15
+     - the store-data read port's wait counter never counts
+     - a drain never takes the read port from forwarding, so a bank that forwards in every cycle holds its committed
+       stores back until forwarding stops
+     - read-port test (run forwarding)
+   * - bank 16
+     - ``older[26][3]`` of the load age matrix stuck at 0
+     - entry 26 never sees entry 3 as older, so when both are flush candidates and 3 is the older one, both are
+       picked and the flush presents the OR of their ROB IDs and PC hashes
+     - age-pair sweep (run violation)
+   * - bank 20
+     - ``complete_entry[17]`` inverted where the load queue marks an entry performed
+     - entry 17 is marked performed in a cycle in which no load completes with a replay, which for a load that follows a
+       miss through stage 5 is its own stage 4, so a store search two cycles after it flushes it instead of making it
+       replay
+     - in-flight sweep, first load of each entry (run snoops)
+   * - bank 98
+     - ``~reset_n`` stuck at 0 in the enable of the bank's result clock gate
+     - none at the top's ports (below)
+     - listed as a survivor
+   * - top 22
+     - ``~reset_n`` stuck at 0 in the enable of bank 4's drain-response clock gate
+     - none at the top's ports (below)
+     - listed as a survivor
+
+The existing tests met loads in flight only in the first entries of a bank, had no check that a waiting drain takes
+the read port (the reference model accepts either outcome for the forwarding load there), and checked the flush pick
+for few pairs of entries as the two oldest candidates. The new tests are these.
+
+* In-flight sweep (run snoops, banks 0 and 3). Every load queue entry in turn takes four loads, each met by a store
+  search or a snoop one or two cycles after its transfer, and each must replay. A filler that misses then holds the
+  entry, so the next load takes the entry above it, and the ROB head finally takes entry 31. The first load of each
+  entry follows the filler's miss through stage 5 and is met two cycles late, which is the case of mutant 20. Bank 0
+  meets it with a store, bank 3 with a snoop.
+* Read-port test (run forwarding, banks 0 and 5). A committed store waits to drain while 28 loads forward from a
+  younger store of the same bank, one a cycle on one port. The bench requires the drain while those loads still
+  hold the read port, and exactly one of them to replay. The reference model leaves the outcome of each forwarding
+  load open near a waiting drain, so this is checked by the test itself.
+* Age-pair sweep (run violation, bank 0). 31 byte loads of one doubleword fill entries 0 to 30 in allocation order,
+  and their program order steps through the entries by a stride. A store of the whole doubleword stands just before
+  each load in program order, so its flush candidates are that load and every younger one, and the pick must name the
+  oldest. Strides 1 to 30 cover the two oldest candidates for 900 of the 930 ordered pairs of entries 0 to 30. The
+  stores share a line and drain one at a time, so they come every four cycles with one-cycle acknowledgements.
+
+A first version of the in-flight sweep met the first load of each entry one cycle after its transfer and still let
+mutant 20 survive (29 of 30). Entry 17 is marked performed only at the end of its load's stage 4, so a search in that same
+cycle still finds the load in flight, and only a search one cycle later sees the difference.
+
+Entry 31 is taken only by the ROB head, which can never be a violation candidate, so the age-pair sweep does not reach
+it. The read-port test is the only check of the port's four-cycle limit, and it bounds the drain by the end of the
+forwarding stream, not by the exact cycle.
+
+Why 98 and 22 change nothing at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the bank's result stage, ``res_rob_id`` and ``res_data`` are registers behind a clock gate enabled by
+``stage5_valid_q | res_valid_q | ~reset_n``. The reset term clears them during a core reset. Without it they keep
+their last value, or their power-up value, while ``res_valid`` is low, until the bank's next result. Whenever
+``res_valid`` is high the gate was open in the cycle before, because ``res_valid_q`` is loaded from a stage 5 that was
+valid, so the fields are those of the current result. The only reader is the top's result return, which takes a
+bank's ``res_rob_id`` and ``res_data`` only through ``bank_res_valid``. No port of ``lsq_top`` changes. The bank's own
+ports do change (non-zero fields while ``res_valid`` is low), but the bank's sign-off runs the top's bench, which sees
+the top's ports only and may not look inside the block. Only a bench of ``lsq_bank`` alone, checking that every result
+field is zero while ``res_valid`` is low, could catch 98. Such a bench would be an extra bench in the bank's sign-off
+configuration, which this record does not add.
+
+Mutant 22 is the same change in bank 4's drain-response register. The top's drain sequencer loads a reorder slot's
+fields only through that slot's clock gate, which opens on ``drs_valid`` of a bank with the slot's number, and takes
+the fields from the bank that the slot was issued to. ``drs_valid`` rises only after ``read_valid_q``, which opened the
+response gate in the cycle before, so a slot never takes a stale field, and no port of the top changes. At the top
+level, where the ports are the top's, 22 is equivalent. The sign-off's own proof did not decide it within its time.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+     - Survivors after
+   * - lsq_bank
+     - all (at least 85%)
+     - 26 of 30
+     - 30 of 30
+     - none
+   * - lsq_bank
+     - control (at least 70%)
+     - 19 of 20
+     - 19 of 20
+     - 98
+   * - lsq_top
+     - all (at least 85%)
+     - 29 of 30
+     - 29 of 30
+     - 22
+   * - lsq_top
+     - control (at least 70%)
+     - 20 of 20
+     - 20 of 20
+     -
+
+The figures before are from the whole sign-off runs of both levels (build/signoff/lsq_bank and build/signoff/lsq_top)
+and the bank's ``--only mutants`` run before this work. The figures after are from ``signoff run
+signoff/LEVEL.toml --only mutants -j 4`` into build/signoff/bench.mutants_bank and build/signoff/bench.mutants_top.
+
+.. code-block:: text
+
+   lsq_bank before (build/signoff/lsq_bank.mutants)
+   all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+   lsq_bank after (build/signoff/bench.mutants_bank)
+   PASS  mutants      2 of 2 items passed, 368 s
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+           note: survivor 98 (control): rtl/lsq_bank_result.sv:180: '~reset_n' stuck at 0 in
+                 'stage5_valid_q | res_valid_q | ~reset_n', in the logic of u_result.u_result_clock_gate.enable
+
+   mutant 1, test=snoops:      BENCH FAIL cycle 847: res0 rob 136 miss (data 0000000000000000), expected replay
+                               BENCH FAIL cycle 848: flush rob 136 cause 0 pc 0abc088, expected none
+   mutant 15, test=forwarding: BENCH FAIL cycle 8744: bank 0: the waiting drain was presented at script cycle 40,
+                               not while the forwarding loads of cycles 4 to 31 held the read port
+                               BENCH FAIL cycle 8744: bank 0: 0 forwarding loads replayed while a drain waited for
+                               the read port, expected one
+   mutant 16, test=violation:  BENCH FAIL cycle 14860: flush rob 7 cause 0 pc 0abc1fd, expected rob 3 cause 0 pc 0abc003
+   mutant 20, test=snoops:     BENCH FAIL cycle 955: res0 rob 166 miss (data 0000000000000000), expected replay
+
+   lsq_top after (build/signoff/bench.mutants_top)
+   PASS  mutants      2 of 2 items passed, 678 s
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+           note: survivor 22 (all): rtl/lsq_bank_drain.sv:120: '~reset_n' stuck at 0, in the logic of
+                 u_bank4.u_drain.u_response_clock_gate.enable
+
+Replay causes
+-------------
+
+The reference model now records, for every load, each cause that lets it replay, and the bench prints at the end of
+every run how many replays fell under each, counting each replay once under the first cause that applies (the order of
+the pipeline). The random run (``+test=random +seed=1``) gave this in Verilator, in the sign-off's bench check of the
+top (build/signoff/bench.lsq_top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Where it is decided
+     - Replays
+   * - ordering record holds the load
+     - top, stage 2
+     - 1,923
+   * - ordering record complete at the ports, not yet released
+     - top, stage 2
+     - 45
+   * - younger of two loads in one bank
+     - top, stage 2
+     - 22
+   * - load queue full
+     - bank, stage 3
+     - 0
+   * - store search in the same cycle
+     - bank, stage 3
+     - 2
+   * - snoop in the same cycle
+     - bank, stage 3
+     - 4
+   * - youngest older store covers part of the load
+     - bank, stage 3
+     - 29
+   * - youngest older store has no data
+     - bank, stage 3
+     - 1
+   * - youngest older store is an SC or AMO
+     - bank, stage 3
+     - 18
+   * - youngest older store is lost
+     - bank, stage 3
+     - 4
+   * - forwarding disabled
+     - bank, stage 3
+     - 0
+   * - read port taken by a drain
+     - bank, stage 4
+     - 0
+   * - forwarded data fail parity
+     - bank, stage 5
+     - 0
+   * - store search in stage 4 or 5
+     - bank, stages 4 and 5
+     - 0
+   * - snoop in stage 4 or 5
+     - bank, stages 4 and 5
+     - 15
+   * - total
+     -
+     - 2,063 of 2,682 results not killed
+
+14 replays had more than one cause and none had no cause, and no other run, in either simulator, has a replay without
+a cause. Every cause is an outcome that the interface lists under
+Loads, so no replay in the run is one that the specification does not call for. The design has no replay for an older
+store whose address has not arrived, which the specification answers with a later violation flush, and the line hold
+holds drains only, so neither appears. The directed runs reach the causes that the random run does not: full load
+queue (violation), forwarding disabled (forwarding), read port (forwarding), parity (parity) and the store search in
+stages 4 and 5 (snoops).
+
+Ordering records make 95% of the replays. The random run puts a fence in 1% of its operations and an acquire or
+release record on about as many again, and its issue model sends a replayed load again 5 to 17 cycles after its
+result, so a load that waits behind a barrier replays many times until the older operations retire. The 45 of the
+second row came after the record's conditions had been met at the ports but before the barrier let loads go. A barrier
+completes only once the commit-order queue's head has reached it, after every older committed store has been issued,
+and the interface gives no bound for that delay. The model allows 12 cycles after the last older store was sent.
+
+Simulators
+----------
+
+All twelve runs pass in Verilator, as the sign-off builds the bench, and in the simulator, from the same sources with the
+macro's and the kit's cell models. The sign-off's own checks with the new bench, ``--only lock,design,bench,coverage``,
+passed at both levels (build/signoff/bench.lsq_bank and build/signoff/bench.lsq_top), with 100% of lines and branches
+covered at each. The twelve runs together took 15.1 s in Verilator in the bank's run, against 14.5 s in the top's last
+whole run. The violation run grew from 2.8 s to 3.8 s with the age-pair sweep.
+
+.. code-block:: text
+
+   lsq_bank  PASS  bench        15 of 15 items passed, 181 s
+             PASS  coverage     3 of 3 items passed, 184 s
+   lsq_top   PASS  bench        16 of 16 items passed, 147 s
+             PASS  coverage     3 of 3 items passed, 167 s
+             lines 100 % (at least 90), 990 of 990 covered
+             branches 100 % (at least 90), 244 of 244 covered
+
+The simulator's random run passes with other traffic than Verilator's: 3,124 loads against 2,747, and 2,426 replays of
+3,033 results, of which 2,325 held by ordering records, 40 in the open release window, 14 same-bank pairs, 16 partial
+covers, 13 snoops and one store search in stage 4 or 5, and no replay without a cause. The bench draws its random
+numbers from one generator in both clock domains, and the two simulators probably order a ring_clk and a core_clk edge
+of the same instant differently, after which the traffic differs. We did not trace the first divergence.
+
+Not run
+-------
+
+The whole sign-off of either level was not run, so the new tests have not run on the netlists (gatesim). The bench of
+``lsq_bank`` alone that mutant 98 would need does not exist, and the interface still gives no bound for the delay from
+a barrier's conditions to the release of the loads that it holds.
