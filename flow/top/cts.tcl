@@ -281,6 +281,18 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Chains stitched by place alone crossed from one clock tree to another at every second link, and each such link
+# took hold buffers for the skew between the trees. They are stitched again leaf by leaf, with their ends as before.
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/top/scan_order.tcl
+set scan_out_buffers [get_cells scan_out_buffer_*]
+unset_dont_touch $scan_out_buffers
+lassign [restitch_scan_chains_by_clock $scan_chains $scan_in_port $scan_out_port [expr {$spine_height / 4.0}]] \
+    lengths leaf_changes
+order_chain_ends
+set_dont_touch $scan_out_buffers
+puts "cts: scan chain lengths $lengths, $leaf_changes links between leaves"
+
 estimate_parasitics -placement
 report_clock_skew
 set stage 3_1_tree

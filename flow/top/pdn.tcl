@@ -28,3 +28,46 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells {lsq_bank} -halo
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
+
+# Every horizontal wire along the spine crosses every M7 strap pair, and a stack from each rail up to M7 at each pair
+# took 17% of the M4 tracks and 27% of the M6 tracks there. A rail keeps its stack at every other pair, staggered
+# between neighbouring rails, so that each pair blocks half as many tracks and each rail is still fed every 21.6 um.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set rail_step [expr {round($rail_pitch * $dbu)}]
+set pair_step [expr {round($m7_strap_pitch * $dbu)}]
+set banks [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+proc over_bank {x y} {
+    foreach box $::banks {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+set removed 0
+foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || ![regexp {^(VIA23|VIA34|VIA45|via5_6|via6_7)_} [$via getName]]} {
+                    continue
+                }
+                lassign [$box getViaXY] x y
+            } elseif {[[$box getTechLayer] getName] in {M3 M4 M5 M6}} {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                continue
+            }
+            if {$y % ($rail_step / 2) != 0 || [over_bank $x $y]} {
+                continue
+            }
+            if {(($y / $rail_step) + ($x / $pair_step)) % 2 == 1} {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+}
+puts "floorplan: $removed pieces of rail stacks taken off at alternate strap pairs"

@@ -8,6 +8,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The spine's crowded places are pin-bound on M2 and M3 (the drain sequencer's response select, the West port
+# registers), so every cell keeps a site free on each side.
+set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

@@ -7,9 +7,15 @@ source $::env(FLOW_DIR)/top/settings.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# Global routing stops here with an error if overflow remains.
-global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+source $::env(FLOW_DIR)/common/overflow.tcl
+set congestion_report $::env(REPORT_DIR)/congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+stop_on_overflow $congestion_report first
 
 estimate_parasitics -global_routing
 set stage 4_1_global_route
@@ -22,6 +28,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+stop_on_overflow $congestion_report "after repair"
 
 estimate_parasitics -global_routing
 set stage 4_2_repair

@@ -40,11 +40,18 @@ set m8_m9_cut_pitch   0.114
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set route_adjustment  0.20
+# Global routing holds back a share of each layer's tracks for detailed routing. With 0.20 on every layer it ended
+# 6,169 tracks over the held-back capacity along the spine, and detailed routing still routed every net clean, so the
+# share was more than detailed routing needed. With the rail stacks thinned and the cells padded, the top holds back
+# nothing on M2 to M6, and global routing ends without overflow. M7, which crosses the banks, keeps its share.
+set layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0}
 set route_bottom      M2
 set route_top         M7
 
 # placement
 set place_density     0.60
+# sites kept free on each side of every cell in global placement
+set place_padding     1
 # West and East port registers stay within this distance of their end of the spine
 set port_region_depth 20.0
 

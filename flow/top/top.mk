@@ -84,8 +84,8 @@ top-floorplan: $(TOP_DIR)/1_floorplan.odb
 
 # first global placement, scan stitching by location, pins again
 $(TOP_DIR)/2_1_global_scan.sum: $(TOP_DIR)/1_floorplan.odb FORCE
-	$(call content_sum,$(TOP_DIR)/1_floorplan.odb $(TOP_FLOW) flow/top/global_scan.tcl flow/top/port_regions.tcl \
-	    flow/top/pins.tcl,)
+	$(call content_sum,$(TOP_DIR)/1_floorplan.odb $(TOP_FLOW) flow/top/global_scan.tcl flow/top/scan_order.tcl \
+	    flow/top/port_regions.tcl flow/top/pins.tcl,)
 
 $(TOP_DIR)/2_1_global_scan.odb: $(TOP_DIR)/2_1_global_scan.sum
 	$(top_layout_env) IN_DB=$(TOP_DIR)/1_floorplan.odb OUT_DB=$@ \
@@ -128,7 +128,8 @@ TOP_TIMED_INPUTS := $(TOP_FLOW) $(TOP_SHIFT_SDC) $(BANK_VIEW_DIR)/lsq_bank_slow.
 
 # clock tree, setup and hold repair at the slow and the fast corner
 $(TOP_DIR)/3_cts.sum: $(TOP_DIR)/2_place.odb FORCE
-	$(call content_sum,$(TOP_DIR)/2_place.odb $(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/clock_report.tcl,$(FAST_LIB_FILES))
+	$(call content_sum,$(TOP_DIR)/2_place.odb $(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/clock_report.tcl \
+	    flow/top/scan_order.tcl,$(FAST_LIB_FILES))
 
 $(TOP_DIR)/3_cts.odb: $(TOP_DIR)/3_cts.sum
 	$(top_timed_env) IN_DB=$(TOP_DIR)/2_place.odb OUT_DB=$@ \
@@ -142,10 +143,12 @@ top-cts: $(TOP_DIR)/3_cts.odb
 
 # global route, repair on its wires, detailed route
 $(TOP_DIR)/4_route.sum: $(TOP_DIR)/3_cts.odb FORCE
-	$(call content_sum,$(TOP_DIR)/3_cts.odb $(TOP_TIMED_INPUTS) flow/top/route.tcl,$(FAST_LIB_FILES))
+	$(call content_sum,$(TOP_DIR)/3_cts.odb $(TOP_TIMED_INPUTS) flow/top/route.tcl flow/common/overflow.tcl \
+	    $(PNR_SETUP),$(FAST_LIB_FILES))
 
+# The routing stage reads the tool layer's settings, which the database keeps for the stages after it.
 $(TOP_DIR)/4_route.odb: $(TOP_DIR)/4_route.sum
-	$(top_timed_env) IN_DB=$(TOP_DIR)/3_cts.odb OUT_DB=$@ \
+	$(top_timed_env) PNR_SETUP=$(PNR_SETUP) IN_DB=$(TOP_DIR)/3_cts.odb OUT_DB=$@ \
 	    $(call pnr,flow/top/route.tcl,$(TOP_DIR)/4_route.log) \
 	    || { tail -20 $(TOP_DIR)/4_route.log; exit 1; }
 	grep '^route:' $(TOP_DIR)/4_route.log
