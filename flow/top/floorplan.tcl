@@ -100,7 +100,8 @@ foreach inst $banks {
 }
 
 # The bank's abstract leaves its M6 reserve bands open for buses crossing the array.
-# The top keeps its own wires out of them.
+# The top keeps its own wires out of them, in the channels and margins between the banks too,
+# so that a bus can cross a whole row of banks.
 set m6 [[ord::get_db_tech] findLayer M6]
 set closed {}
 foreach obstruction [$bank_master getObstructions] {
@@ -120,6 +121,8 @@ foreach span $closed {
 if {$bottom < [$bank_master getHeight]} {
     lappend bands [list $bottom [$bank_master getHeight]]
 }
+set die [$block getDieArea]
+set row_bands {}
 foreach inst $banks {
     set box [$inst getBBox]
     foreach band $bands {
@@ -129,10 +132,14 @@ foreach inst $banks {
         } else {
             lassign [list [expr {[$box yMin] + $low}] [expr {[$box yMin] + $high}]] low high
         }
-        odb::dbObstruction_create $block $m6 [$box xMin] $low [$box xMax] $high
+        dict set row_bands [list $low $high] 1
     }
 }
-puts "floorplan: [llength $bands] M6 reserve bands kept over each bank"
+foreach band [dict keys $row_bands] {
+    lassign $band low high
+    odb::dbObstruction_create $block $m6 [$die xMin] $low [$die xMax] $high
+}
+puts "floorplan: [llength $bands] M6 reserve bands kept over each bank, [dict size $row_bands] across the die"
 
 # rows, taps
 tapcell -distance $tap_distance \
