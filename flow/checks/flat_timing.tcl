@@ -52,7 +52,7 @@ proc port_slack {ports direction kind} {
     if {![llength $paths]} {
         return "none"
     }
-    return [format %.1f [sta::time_sta_ui [get_property [lindex $paths 0] slack]]]
+    return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 foreach {group inputs outputs} {
     West {ld0_* ld1_* st_* sd_*} {res0_* res1_* ld0_* ld1_* st_* sd_*}
