@@ -330,7 +330,7 @@ foreach inst $buffers {
 # table
 set step_order {"port buffers" "scan" "clock tree"
                 "design repair, timing-driven placement" "design repair, placement" "setup repair, placement"
-                "setup repair, cts" "hold repair, cts"
+                "design repair, cts" "setup repair, cts" "hold repair, cts"
                 "design repair, global route" "setup repair, global route" "hold repair, global route"
                 "design repair, routed" "setup repair, routed" "hold repair, routed"}
 foreach key [dict keys $table] {

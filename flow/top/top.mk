@@ -215,3 +215,10 @@ top-gds: $(TOP_FINAL_DIR)/lsq_top.gds
 top-final-picture: $(TOP_DIR)/reports/final.png
 top-eco: $(TOP_DIR)/6_eco.odb
 .PHONY: top-route top-gds top-final-picture top-eco top-bumps
+
+# buffers of the final top by the step that added them and by net group
+top-buffers: $(TOP_DIR)/6_eco.odb
+	@$(top_timed_env) IN_DB=$(TOP_DIR)/6_eco.odb $(call pnr,flow/top/buffer_report.tcl,$(TOP_DIR)/reports/buffers.log) \
+	    || { tail -20 $(TOP_DIR)/reports/buffers.log; exit 1; }
+	grep -A40 '^buffers:' $(TOP_DIR)/reports/buffers.log
+.PHONY: top-buffers
