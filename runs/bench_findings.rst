@@ -235,6 +235,68 @@ second row came after the record's conditions had been met at the ports but befo
 completes only once the commit-order queue's head has reached it, after every older committed store has been issued,
 and the interface gives no bound for that delay. The model allows 12 cycles after the last older store was sent.
 
+Gate-level runs
+---------------
+
+The bank's whole sign-off run (build/signoff/lsq_bank) failed gatesim on the routed netlist in two runs, from all four
+start states, while the same run's RTL bench check and synthesized-netlist runs passed:
+
+.. code-block:: text
+
+   fail final/test=forwarding: fails from seed1, seed2, seed3, ones
+        BENCH FAIL cycle 8756: bank 0: 9 forwarding loads replayed while a drain waited for the read port, expected one
+   fail final/test=violation: fails from seed1, seed2, seed3, ones
+        BENCH FAIL cycle 9418: violation: expected flush rob 177 cause 0, got valid 1 rob 176 cause 1
+
+The netlist is not the cause. That run compiled the bench while the new tests were still being written. Its RTL bench
+check and its synthesized-netlist runs were built from a bench without them (the forwarding run had 451 loads and
+stopped at line 2994 of the testbench), and its routed-netlist runs from an earlier draft of them (stopping at line
+3119). The draft had two faults, both fixed in the tests as committed:
+
+* The read-port test sent 40 forwarding loads instead of 28. The load queue holds 32 loads and keeps its last entry
+  for the ROB head, so after the one replay for the read port the queue was full, and the last 8 loads replayed for
+  that reason. The test counts every replay of its stream, so it counted 9.
+* The age-pair sweep sent its stores every two cycles, with the run's acknowledgement delays of 2 to 6 cycles. The
+  stores share a line and drain one at a time, so the store queue of 24 entries filled and store 176 was refused with
+  a flush of cause 1, which is the specified outcome for a full store queue. The test expected the violation of load
+  177 instead. The committed sweep sends a store every four cycles with one-cycle acknowledgements. The errors that
+  follow in that run come from the script going on without the squash that a ROB would send after the flush.
+
+To show that the draft fails in the same way without the netlist, we rebuilt it on the RTL in Verilator from the
+committed testbench with those two changes undone (a stream of 40, stores every two cycles, default acknowledgement
+delays). From the random start of seed 1, every BENCH FAIL line and the summary of both runs are the same as in the
+routed-netlist logs. The flattened routed netlist of that run is also byte for byte the one that the bank's run below used.
+
+With the committed bench, gatesim passes at both levels, on the synthesized and the routed netlist, from all four
+start states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - forwarding (final)
+     - violation (final)
+     - gatesim
+   * - build/signoff/lsq_bank, whole run
+     - draft of the new tests
+     - fails, 4 of 4 starts
+     - fails, 4 of 4 starts
+     - 22 of 24
+   * - build/signoff/gs.bank, ``--only gatesim``
+     - committed
+     - passes, 4 of 4 starts
+     - passes, 4 of 4 starts
+     - 24 of 24, 539 s
+   * - build/signoff/gs.top, ``--only gatesim``
+     - committed
+     - passes, 4 of 4 starts
+     - passes, 4 of 4 starts
+     - 24 of 24, 370 s
+
+The top's run took the top's layout as it stood when the run started. A newer top layout was written during the run
+and has not been simulated at gate level here. The bench was not changed for this finding.
+
 Simulators
 ----------
 
@@ -262,6 +324,6 @@ of the same instant differently, after which the traffic differs. We did not tra
 Not run
 -------
 
-The whole sign-off of either level was not run, so the new tests have not run on the netlists (gatesim). The bench of
+The bench of
 ``lsq_bank`` alone that mutant 98 would need does not exist, and the interface still gives no bound for the delay from
 a barrier's conditions to the release of the loads that it holds.
