@@ -30,19 +30,24 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 pdngen
 
 # Every horizontal wire along the spine crosses every M7 strap pair, and a stack from each rail up to M7 at each pair
-# took 17% of the M4 tracks and 27% of the M6 tracks there. A rail keeps its stack at every other pair, staggered
+# took 17% of the M4 tracks and 27% of the M6 tracks there. A spine rail keeps its stack at every other pair, staggered
 # between neighbouring rails, so that each pair blocks half as many tracks and each rail is still fed every 21.6 um.
+# Rails in the channels and margins are only a strap pitch or two long and keep all of theirs.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set rail_step [expr {round($rail_pitch * $dbu)}]
 set pair_step [expr {round($m7_strap_pitch * $dbu)}]
-set banks [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
-proc over_bank {x y} {
-    foreach box $::banks {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-            return 1
+set die [[ord::get_db_block] getDieArea]
+set spine_bottom [$die yMin]
+set spine_top [$die yMax]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMax] < ([$die yMin] + [$die yMax]) / 2} {
+            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+        } else {
+            set spine_top [expr {min($spine_top, [$box yMin])}]
         }
     }
-    return 0
 }
 set removed 0
 foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
@@ -60,7 +65,7 @@ foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet
             } else {
                 continue
             }
-            if {$y % ($rail_step / 2) != 0 || [over_bank $x $y]} {
+            if {$y % ($rail_step / 2) != 0 || $y <= $spine_bottom || $y >= $spine_top} {
                 continue
             }
             if {(($y / $rail_step) + ($x / $pair_step)) % 2 == 1} {
@@ -70,4 +75,4 @@ foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet
         }
     }
 }
-puts "floorplan: $removed pieces of rail stacks taken off at alternate strap pairs"
+puts "floorplan: $removed pieces of the spine's rail stacks taken off at alternate strap pairs"
