@@ -8,7 +8,10 @@ source $::env(FLOW_DIR)/top/settings.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The port budgets count from the register nearest the mean clock arrival, which is chosen again on the extracted
+# wires. Taken from the estimates at the start of the session, it read the worst port path 13 ps better.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_constraints
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]

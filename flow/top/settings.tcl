@@ -74,9 +74,9 @@ set clock_tolerance   12
 set setup_margin      10
 set hold_margin       10
 
-# ECO: paths into the banks with less setup slack than this (ps) get SLVT cells, since sign-off read the routed top
-# 2.2 ps worse than the flow's own timing
-set eco_swap_margin   10
+# ECO: paths with less setup slack than this (ps) get SLVT cells. Sign-off read an internal path of the routed top
+# 2.2 ps worse than the flow did, and the closure keeps at least the +22.4 ps that sign-off read on run 11.
+set eco_swap_margin   15
 # The swap stops at this SLVT share of the logic cells (%), a point under the specification's 25%
 set eco_slvt_cap      24.0
 
