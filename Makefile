@@ -10,6 +10,8 @@ include flow/bank/bank.mk
 include flow/checks/checks.mk
 
 SIGNOFF ?= signoff
+# extra options of the whole sign-off runs, such as --record or --release
+SIGNOFF_ARGS ?=
 LEVELS  := lsq_bank lsq_top
 
 # sign-off of the sources: lock, design description and bench on the RTL
@@ -118,14 +120,16 @@ top-timing-%:
 port-groups: flat-timing-func-SS flat-timing-func-FF top-timing-func-SS top-timing-func-FF
 
 # the whole sign-off of both levels, the bank first since the top's levels check reads its run, then the project's own
-# scripts on the signed-off layouts
+# scripts on the signed-off layouts; every step runs, and the target fails if any of them did
 signoff: macros
 	$(MAKE) bank-route bank-final-picture
 	$(MAKE) top-route top-final-picture
-	$(SIGNOFF) run signoff/lsq_bank.toml -j 8 --out $(SIGNOFF_OUT)/lsq_bank
-	$(SIGNOFF) run signoff/lsq_top.toml -j 8 --out $(SIGNOFF_OUT)/lsq_top
-	$(MAKE) flat-timing targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
-	    scan-shift-lsq_bank scan-shift-lsq_top reset-x equiv-lsq_bank equiv-lsq_top
+	status=0; \
+	$(SIGNOFF) run signoff/lsq_bank.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_bank || status=1; \
+	$(SIGNOFF) run signoff/lsq_top.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_top || status=1; \
+	$(MAKE) -k flat-timing port-groups targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
+	    scan-shift-lsq_bank scan-shift-lsq_top reset-x equiv-lsq_bank equiv-lsq_top || status=1; \
+	exit $$status
 
 # what CI runs: the sources' checks beside the layout of both levels, then the checks of the layouts
 ci: macros

@@ -357,9 +357,16 @@ of commit and status reports and 100 others, near 900 signals. M4 and M6 at 60% 
 about 30 signals per um, so 30 um are needed for wires. The top's 22,000 cells, about 2,900 um2, need 12 to 14 um of
 rows at 60% density, so the spine is 44 um.
 
+The routed top has more than that at the middle of the spine: up to 1,711 signals cross one cut, because each bank
+has its own result and drain-response bus and each group merges at one place (runs/top_congestion.rst). The cut under
+an M7 strap pair was the narrowest, since the stacks from the rails to M7 covered 17% of the M4 and 27% of the M6
+tracks there. A spine rail therefore keeps its stack at every other strap pair, and placement keeps a free site on each
+side of every cell, so that the spine routes without overflow.
+
 Banks route on M1 to M6. A third of the M6 tracks over every bank is kept free for the L1 buses that cross the array,
-as routing blockages in bands that the bank's LEF leaves open. The top routes to M7, and only M7 crosses the banks, so
-the top's long horizontal wires stay in the spine. M8 and M9 carry power.
+as routing blockages in bands that the bank's LEF leaves open. The top keeps the same bands free across the whole die,
+channels and margins included, so that a bus can cross a row of banks. The top routes to M7, and only M7 crosses the
+banks, so the top's long horizontal wires stay in the spine. M8 and M9 carry power.
 
 Clock tree
 ----------
