@@ -265,7 +265,8 @@ stopped at line 2994 of the testbench), and its routed-netlist runs from an earl
 To show that the draft fails in the same way without the netlist, we rebuilt it on the RTL in Verilator from the
 committed testbench with those two changes undone (a stream of 40, stores every two cycles, default acknowledgement
 delays). From the random start of seed 1, every BENCH FAIL line and the summary of both runs are the same as in the
-routed-netlist logs. The flattened routed netlist of that run is also byte for byte the one that the bank's run below used.
+routed-netlist logs. The flattened routed netlist of that run is also byte for byte the one that the bank's run below
+used.
 
 With the committed bench, gatesim passes at both levels, on the synthesized and the routed netlist, from all four
 start states.
@@ -295,7 +296,10 @@ start states.
      - 24 of 24, 370 s
 
 The top's run took the top's layout as it stood when the run started. A newer top layout was written during the run
-and has not been simulated at gate level here. The bench was not changed for this finding.
+and has not been simulated at gate level here. The bench was not changed for this finding. With it, ``--only
+lock,design,bench,coverage,mutants`` passed again at both levels (build/signoff/gs.lsq_bank.src and
+build/signoff/gs.lsq_top.src), with the mutant draws as above: the bank 30 of 30 and 19 of 20, the top 29 of 30 and 20
+of 20.
 
 Simulators
 ----------
