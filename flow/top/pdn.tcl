@@ -32,10 +32,12 @@ pdngen
 # Every horizontal wire along the spine crosses every M7 strap pair, and a stack from each rail up to M7 at each pair
 # took 17% of the M4 tracks and 27% of the M6 tracks there. A spine rail keeps its stack at every other pair, staggered
 # between neighbouring rails, so that each pair blocks half as many tracks and each rail is still fed every 21.6 um.
-# Rails in the channels and margins are only a strap pitch or two long and keep all of theirs.
+# Rails in the channels and margins, and the spine's rows within the banks' halo, which the halo cuts into short
+# pieces, are only a strap pitch or two long and keep all of theirs.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set rail_step [expr {round($rail_pitch * $dbu)}]
 set pair_step [expr {round($m7_strap_pitch * $dbu)}]
+set halo_step [expr {round([lindex $bank_halo 1] * $dbu)}]
 set die [[ord::get_db_block] getDieArea]
 set spine_bottom [$die yMin]
 set spine_top [$die yMax]
@@ -65,7 +67,7 @@ foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet
             } else {
                 continue
             }
-            if {$y % ($rail_step / 2) != 0 || $y <= $spine_bottom || $y >= $spine_top} {
+            if {$y % ($rail_step / 2) != 0 || $y <= $spine_bottom + $halo_step || $y >= $spine_top - $halo_step} {
                 continue
             }
             if {(($y / $rail_step) + ($x / $pair_step)) % 2 == 1} {
