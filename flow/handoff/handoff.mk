@@ -45,6 +45,11 @@ $(BANK_HANDOFF)/lsq_bank_%.lib: $(BANK_VIEW_DIR)/lsq_bank_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
+# the mean clock arrival at the bank's registers beside each view, which the top's tree aligns with
+$(BANK_HANDOFF)/lsq_bank_%.clock: $(BANK_VIEW_DIR)/lsq_bank_%.clock
+	mkdir -p $(@D)
+	cp $< $@
+
 # the memory release: macro-set script, the views it writes and the rebank note
 handoff_macro_files := $(MACRO_SET_SCRIPT) doc/rebank.rst $(MACRO_LEFS) $(MACRO_LIBS) $(SIM_MACRO_MODELS)
 
@@ -118,6 +123,7 @@ bank_handoff_files := \
     lsq_bank.odb=$(BANK_ECO_DB) lsq_bank.def=$(BANK_FINAL_DIR)/lsq_bank.def lsq_bank.gds=$(BANK_FINAL_DIR)/lsq_bank.gds \
     lsq_bank.lef=$(BANK_ECO_DB),flow/views/abstract.tcl \
     $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).lib=$(BANK_ECO_DB),flow/views/timing_model.tcl) \
+    $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).clock=$(BANK_ECO_DB),flow/views/timing_model.tcl) \
     $(foreach name,lsq_bank.v lsq_bank.pg.v $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).spef), \
         $(name)=$(BANK_ECO_DB),flow/handoff/netlist.tcl) \
     lsq_bank_func.sdc=flow/constraints/lsq_bank.sdc+flow/constraints/lsq_bank_func.sdc \
