@@ -202,5 +202,89 @@ says whether the cover has been run and passed; "open" means it has not yet been
      - Each bank's scan pins sit below its own column, in a 300 um South window.
      - the top's functional slack at sign-off; the target check's pin sides
 
+Sign-off findings
+-----------------
+
+These came from the whole sign-off runs and the closure pass after the RTL freeze (runs/). Cover names the check or
+run that shows the fix; state is that of the release run (runs/release.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The merged GDS of the top broke M4.W.3 198 times: the M4 enclosure of each bank via onto a register file's
+       supply pin stands alone, since the register file has no layout, and at 96 nm it is an even multiple of the
+       24 nm width.
+     - serious
+     - The bank grid's macro connection takes one row of cuts with a 72 nm enclosure inside the pin (39c151d).
+     - drc in the top's whole run and two further seed draws (runs/top_drc.rst)
+   * - S2
+     - Global routing of the top ended 6,169 to 8,837 tracks over capacity along the spine, and the flow went on.
+       Each bank's result and drain-response buses merge mid-spine (1,711 signals at the worst cut against 900
+       planned), and the rail stacks to M7 took 17% of M4 and 27% of M6 under every strap pair.
+     - moderate
+     - Spine rails keep every other stack, cells are padded in placement, nothing is held back on M2 to M6, and the
+       flow stops on any overflow at both levels.
+     - the route stage's log at both levels (runs/top_congestion.rst)
+   * - S3
+     - The top had 27,028 buffers among 45,433 cells: crosstalk cures on global routes (14,213) and hold buffers on
+       scan links between clock trees (2,463).
+     - minor
+     - Cures off from the routing stage on; chains stitched again by clock leaf after the tree.
+     - ``make top-buffers`` (runs/top_buffers.rst)
+   * - S4
+     - The flat run's port reference lay 18.2 ps after the top's, since the tree aligned the bank pins with the view's
+       midpoint against derated arrivals.
+     - moderate
+     - The tree aligns with the mean of the bank's register clock pins, written beside the view, without derates; every
+       core_clk port has a 12 ps allowance in the layout.
+     - ``make port-groups`` (runs/top_clock_reference.rst)
+   * - S5
+     - The top's ECO swapped cells to SLVT with no cap (24.3% against 25%), and the target check read the placed DEF.
+     - moderate
+     - The swap stops at 24%; the target check reads the final layout and fails on an all-SLVT bank.
+     - ``make targets-lsq_top``, ``make slvt-check-fails``
+   * - S6
+     - Mutants 1, 15, 16 and 20 of the bank survived the bench.
+     - minor
+     - Directed tests for in-flight loads, the store-data read port and the flush pick over entry pairs.
+     - mutants at both levels (runs/bench_findings.rst); 98 and 22 survive and are argued there
+   * - S7
+     - The random run replays most of its loads, with no breakdown of why.
+     - minor
+     - The bench counts every replay under its cause; none lacks a cause the interface gives (doc/plan.rst,
+       Replays).
+     - ``test=random`` in the bench check
+   * - S8
+     - The top's wires crossed the M6 reserve in the channels between bank columns (246 pieces in run 11), so an L1
+       bus could not cross a row of banks.
+     - minor
+     - The bands run across the whole die (150858c).
+     - the floorplan log (18 bands across the die)
+   * - S9
+     - OpenROAD's legality check read 423 members of the port-register regions as outside them, though each lies
+       inside its region's box.
+     - minor
+     - The final database leaves the regions out (2df9d04); the cause in the check's region model was not found.
+     - placement in the top's whole run
+   * - S10
+     - The top's Liberty views for integration differ from sign-off by up to 81 ps on input setup and 71 ps on input
+       hold, the views being optimistic.
+     - moderate
+     - None in the views; doc/integration.rst gives the margins to add or asks for flat timing.
+     - runs/handoff.rst
+   * - S11
+     - The interface gives no bound on how long loads stay held once an ordering record's conditions are met at the
+       ports (45 replays of the random run fall in that window).
+     - minor
+     - Open. The bench allows 12 cycles.
+     - ``test=random``
+
 Each bench run named above passes on the frozen RTL (sign-off bench check at both levels), and the models pass
 (model/README.rst). R14 is covered by the top's IR check in its whole sign-off run (runs/).

@@ -221,19 +221,17 @@ routes in them, and both LEFs leave them open. M6 runs horizontally, so a band c
 
    * - Bank row
      - Band bottoms (each 3.84 high)
-     - x spans
+     - x span
    * - lower (``u_bank0`` to ``u_bank3``, mirrored)
      - 1.20, 12.72, 24.24, 35.76, 47.28, 58.80, 70.32, 81.84, 93.36
-     - 1.296 to 97.416, 109.296 to 205.416, 217.296 to 313.416, 325.296 to 421.416
+     - 0 to 422.712, the whole die
    * - upper (``u_bank4`` to ``u_bank7``)
      - 141.48, 153.00, 164.52, 176.04, 187.56, 199.08, 210.60, 222.12, 233.64
      - the same
 
-Note that the bands stop at each bank's edge. In the 11.88 um channels between the bank columns and beyond the outer
-banks the top routes M6 freely: the run-11 top has 246 M6 wire pieces inside the bands' heights there. A bus that
-follows a band across a whole row therefore meets the top's wiring in three channels. This is open: either the L1
-buses change layer over the channels, which the top's M7 also blocks, or the top keeps the channels' band heights free
-too and is routed again.
+The top keeps the same band heights free across the whole die, in the 11.88 um channels between the bank columns and
+in the margins beyond the outer banks too, so a bus can follow a band across a whole row of banks (since commit
+150858c; the top of run 11 still had 246 M6 wire pieces in the channels' band heights).
 
 Scan
 ----

@@ -1,6 +1,28 @@
 Bank, whole sign-off
 ====================
 
+Third run, with the register files' vias at 72 nm
+-------------------------------------------------
+
+``signoff run signoff/lsq_bank.toml -j 8`` on the bank of commit 39c151d, whose vias onto the register files' supply
+pins take one row of cuts and a 72 nm M4 enclosure (runs/top_drc.rst). Verdict: SIGNOFF FAIL, 28 checks passed, and
+gatesim failed 22 of 24:
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 1578 s
+           fail final/test=forwarding: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 8756: bank 0: 9 forwarding loads replayed while a drain waited for the read port, expected one
+           fail final/test=violation: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 9418: violation: expected flush rob 177 cause 0, got valid 1 rob 176 cause 1
+   PASS  drc          3 of 3 items passed, 1650 s
+   PASS  mutants      2 of 2 items passed, 1731 s
+   SIGNOFF FAIL lsq_bank (not signed off): 28 passed; failed: gatesim
+
+The bench was being edited while the run compiled it, and the routed-netlist simulation took a draft of the new tests
+with two faults, which the committed tests do not have (runs/bench_findings.rst, Gate-level runs). The committed bench
+passes gatesim at both levels (24 of 24 each). The layout was the same to the byte as the one the release run rebuilt
+(runs/release.rst). Setup +37.5 ps at SS, hold +9.9 ps at FF, IR 0.65%, 14.26 mW, mutants 30 of 30 and 19 of 20
+(survivor 98, argued in runs/bench_findings.rst). This run was not recorded into runs/signoff.csv.
+
 Second run, on the rebuilt bank
 -------------------------------
 

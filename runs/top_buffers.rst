@@ -213,62 +213,62 @@ Leakage is the slow corner's (SS, 100 C), from the Liberty of each cell.
      - Cells, run 11
      - Area (um2), run 11
      - Leakage (uW), run 11
-     - Cells, after
+     - Cells, run 19 (commit a7caf50)
    * - Port buffers
      - 727
      - 54.5
      - 8.8
-     -
+     - 790
    * - Scan out buffer
      - 1
      - 0.1
      - 0.0
-     -
+     - 4
    * - Clock tree
      - 871
      - 215.7
      - 273.1
-     -
+     - 951
    * - Design repair, timing-driven placement
      - 5,482
      - 521.4
      - 358.6
-     -
+     - 6,330
    * - Design repair, placement
      - 829
      - 85.7
      - 71.5
-     -
+     - 835
    * - Setup repair, all stages
      - 900
      - 86.9
      - 72.7
-     -
+     - 830
    * - Hold repair, clock tree stage
      - 2,836
      - 239.3
      - 3.5
-     -
+     - 1,256
    * - Design repair, global route
      - 14,213
      - 1,304.2
      - 491.6
-     -
+     - 5
    * - Hold repair, global route
      - 1,042
      - 81.4
      - 1.4
-     -
+     - 917
    * - Design repair, routed
      - 168
      - 15.2
      - 0.3
-     -
+     - 0 (and 5 in the tree stage's design repair, 18 in the ECO's hold repair)
    * - Total
      - 27,069
      - 2,604.3
      - 1,281.4
-     -
+     - 11,941
 
 Design repair on global routes
 ------------------------------
@@ -394,3 +394,62 @@ No fix was taken through the whole flow, and no sign-off check was run. The tria
 scratch sessions of the layout tool, with the route stage's repairs but without the final and ECO stages, and their
 scripts are not kept. The restitch trial failed as described, so its figure is an estimate. Leakage comes from each
 cell's Liberty at the slow corner and does not depend on activity.
+
+Outcome
+-------
+
+Two fixes went into the flow (commits c2a7ef2, f0a8d43 and 85236c9). The crosstalk cures are off from the routing
+stage on (``tools/pnr_setup.tcl``). Turned off from placement on, as first proposed, the spine's long nets lost 7,800
+repeaters and setup at placement fell from +39 to -48 ps, so placement keeps them. The chains are stitched again leaf
+by leaf once the tree stands, with the chain-end rules in ``flow/top/scan_order.tcl``, and the scan output buffers
+are kept with ``set_dont_touch``. A register counts as a ring register by the tree behind the ring clock mux. The
+first version looked at the mux's own net, which the tree had replaced, so one chain started on a ring register and
+the scan input's path missed by 208 ps at the tree stage of run 15.
+
+``make top-buffers`` on run 19 (commit a7caf50), the layout of the closure:
+
+.. code-block:: text
+
+   step                                           clock        scan request bro result retu       drain       ports   top logic       total
+   port buffers                                       0          62           0           0         136         592           0         790
+   clock tree                                       951           0           0           0           0           0           0         951
+   design repair, timing-driven placement             0         442        2140         786        1486          89        1387        6330
+   design repair, placement                           0          12         492         158         157           0          16         835
+   setup repair, placement                            0          82         123          57         269          16         144         691
+   setup repair, cts                                  0          17          56          12          13           0          41         139
+   hold repair, cts                                   0         339           0           0          20         880          17        1256
+   design repair, global route                        0           0           4           1           0           0           0           5
+   hold repair, global route                          0         153           0         124         136         417          87         917
+   total                                            951        1116        2815        1138        2217        2012        1692       11941
+   buffers: 11941 added by the flow, 2241 from the netlist
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 19
+   * - Routed cells
+     - 45,433
+     - 30,239
+   * - Buffers and inverters the flow added
+     - 27,069
+     - 11,941
+   * - Their area (um2)
+     - 2,604.3
+     - 1,204.6
+   * - Their leakage at SS (mW)
+     - 1.28
+     - 0.53
+   * - Hold buffers on scan links
+     - 2,463
+     - 492
+   * - Setup at sign-off, SS, functional
+     - +22.4 ps
+     - +26.1 ps (``--only slack`` on run 19)
+   * - Hold at sign-off, FF
+     - +6.6 ps
+     - +10.4 ps functional, +8.4 ps shift
+
+The port buffers and the hold buffers on port paths stay, for the reasons above. Taking ``buffer_ports`` out was not
+tried.

@@ -171,13 +171,12 @@ We ruled out the other suspects:
 Fix
 ---
 
-The overflow ends only when the middle of the spine carries fewer signals or has more tracks. We tried both levers
-with global route:
+The first analysis above tried the two levers on run 11's database with global route alone:
 
-.. list-table:: Global-route overflow (tracks over the adjusted capacity)
+.. list-table:: Global-route overflow on run 11's database (tracks over the adjusted capacity)
    :header-rows: 1
 
-   * - Run on run 11's database
+   * - Trial
      - M2
      - M4
      - M6
@@ -202,37 +201,77 @@ with global route:
      - 2551
      - 114%
 
-Neither clears it. With the taller spine the rest (1,895 of 2,551 tracks) is at x 240 to 280 um, where the drain
-sequencer's own wiring rose from 254 to 405 signals. The thinned stacks were a measurement only. They halve the
-rails' feed points, and no IR analysis was run on them.
+A taller spine breaks the RTL-freeze outline (die_area_um2 at most 101,500 um2), and merging the return and drain
+buses along the spine changes the architecture after the freeze. The flow took the stacks and the share held back
+instead, and the cell density where the overflow was left:
 
-The fix that addresses the cause is in the return and drain structure. It changes the architecture, so it needs a review first:
+* A spine rail keeps its stack to M7 at every other strap pair, staggered between neighbouring rails, so each rail is
+  still fed every 21.6 um (``flow/top/pdn.tcl``, commits 85236c9, 0f74ef4, 2df9d04). Rails in the channels, the
+  margins and the spine's rows inside the banks' halo are a strap pitch or two long and keep every stack. A first
+  version thinned those too, and a sign-off grid check found 1,702 VDD and 1,672 VSS pins cut off, then 172 on the
+  halo rows.
+* The rest of the overflow sat where pins crowd M2 and M3: the drain sequencer's response select around x 240 um and
+  the West port registers. Placement keeps a site free on each side of every cell (``place_padding``), which took
+  the global-route overflow on the placement of run 14 from 236 to 154 tracks, and placement setup from +28.1 to
+  +45.1 ps. Routability-driven placement from global routes gave 209.
+* Global routing held back 20% of every layer for detailed routing. Run 11 ended 6,169 tracks over that and detailed
+  routing still left no violation, so the share was more than it needed. The top now holds back nothing on M2 to M6
+  and keeps the 20% on M7. On the padded placement after the tree, 5% on M2 and M3 left 53 tracks and nothing left 1.
 
-* Return. OR each column's two banks in the spine below that column, and chain the AND-OR along the spine toward the
-  West end. Each cut then carries the two result buses (156 bits) and the flush requests still on their way. Stage 6
-  keeps its budget only if the chain stays within the 370 um crossing that the plan already times.
-* Drain. Let the two banks of a column share one response bus, since the sequencer issues one drain a cycle.
-  Responses of two banks can still meet in one cycle, so the bank must hold its response or the top needs a slot per
-  column. With that, one response bus runs along the spine.
+.. list-table:: Global routing of the top by run (runs/top_route.rst)
+   :header-rows: 1
 
-Until then, the spine must be sized to the measured demand. 1,711 signals at 29 per um need about 59 um of wire height.
-With 13 um of rows the spine is about 72 um (die height about 266 um, up from 238.7). We did not test that height.
+   * - Run
+     - Change
+     - First route
+     - After repair
+     - Detailed routing
+   * - 11
+     - as before
+     - 6,169 tracks over
+     - 6,073 over (report)
+     - 0 violations
+   * - 13
+     - thinned stacks, 0.15 on M2 and M3, 0.05 on M4 and M6
+     - 412 over, stopped
+     -
+     -
+   * - 14
+     - 0.10 on M2 and M3
+     - 170 over, stopped
+     -
+     -
+   * - 15
+     - padding, nothing held back on M2 to M6 but 5% on M5
+     - none
+     - none
+     - 0 violations
+   * - 16
+     - as 15 after the scan fix
+     - 4 over on M5, stopped
+     -
+     -
+   * - 17 to 20
+     - nothing held back on M5 either
+     - none
+     - none
+     - 0 violations
+
+The thinned stacks feed the spine's rails at half the points. The IR drop of the layout of the closure is in
+runs/top_signoff.rst.
 
 Overflow check in the flow
 --------------------------
 
 The router goes on after GRT-9010 whatever the count, and its ``grt::crowded``, ``grt::hopeless`` and
-``grt::overflow_must_stop`` read 0 on this run. Two readings matched the GRT-9010 total on all three runs above
-(6,169, 2,986 and 2,551), layer by layer for the first:
-
-* The gcell grid in the database: the sum over every routing layer and gcell of usage above capacity
-  (``[$block getGCellGrid]``, ``getCapacity`` and ``getUsage`` by layer and index). It reads in well under a minute.
-* The congestion report: the sum of the ``congestion:N`` fields in ``-congestion_report_file``. The incremental
-  route after repair rewrites that file, so it must be read straight after the first ``global_route``.
+``grt::overflow_must_stop`` read 0 on run 11. The congestion report lists every gcell over its adjusted capacity, and
+``flow/common/overflow.tcl`` stops the flow when it lists one, after the first route and after the repair's
+incremental route, at both levels (commits 18324c8 and 85236c9). The router writes no report when nothing is over,
+which the check takes as no overflow (the bank's route log: ``route: global route first ends without overflow``). It
+stopped runs 13, 14 and 16.
 
 Not checked
 -----------
 
-The fix was not carried through detailed routing, timing or IR. The thinned stacks and the 55.08 um spine were runs
-in a scratch folder and change nothing in the flow. The overflow after the incremental route (6,073 in run 11's
-report) was not studied apart. We did not see whether the router writes a congestion report when the overflow is zero.
+Merging the return and drain buses along the spine, which would remove the cause rather than make room for it, was
+not tried: it changes the architecture after the RTL freeze. The gcell-grid reading of the overflow was not used.

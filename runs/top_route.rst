@@ -135,3 +135,94 @@ miss from ``drn_ready``, and paths into the far banks that the flow's repair lea
 Global routing of the top ended with overflow in runs 9 to 11 (6,169 to 8,837 gcells on M2, M4 and M6 along the
 spine), and detailed routing cleared it in runs 10 and 11 but not in run 9. The flow goes on to detailed routing
 regardless, where it should stop; the spine's density is the cause to work on.
+
+Closure pass
+------------
+
+Runs 12 to 19 took the top from run 11 to the layout of the closure. Runs 13 and 14 went in a second checkout, so
+that two variants could run side by side. Figures are the flow's own unless marked sign-off, and the flow's port
+figures count the 12 ps port allowance (runs/top_clock_reference.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (SS)
+     - Hold (FF)
+     - Global route overflow
+     - Cause and fix
+   * - 12
+     - b8da71b, 9684a7a
+     - final and ECO
+     - +9.8
+     - +9.7
+     - 6,722 tracks (the flow did not stop yet)
+     - The tree aligns the top's registers with the mean of the banks' registers (setup after the tree -39.2 to
+       +6.3 ps), and the ECO's SLVT swap stops at 24% (73 cells swapped, 23.7%). 45,179 cells.
+   * - 13
+     - working tree of 18324c8
+     - global route, stopped
+     - -90.9 after the tree
+     - +10.0
+     - 412 tracks in 374 gcells
+     - Rail stacks at every other strap pair, crosstalk cures off from placement on, less held back on M2 to M6.
+       Placement kept 3,900 buffers instead of 11,705, and setup at placement fell from +39 to -48 ps: the cures are
+       the spine's repeaters. The overflow sat at the drain sequencer and the West port registers.
+   * - 14
+     - working tree of 18324c8
+     - global route, stopped
+     - +14.7 after the tree
+     - +10.1
+     - 170 tracks in 163 gcells
+     - Cures off from the routing stage on, chains stitched again by clock leaf after the tree (11,190 buffers after
+       the tree, 12,469 in run 12). The first try stopped in the tree stage (ODB-0369): the scan output buffers were
+       kept from change, and the restitch had to reconnect them.
+   * - 15
+     - working tree of 85236c9
+     - final and ECO
+     - -141.6 on scan_in[2], +11.3 on core_clk
+     - +10.4
+     - none
+     - Cells padded by a site on each side in placement; nothing held back on M2 to M4 and M6, 5% on M5. Detailed
+       routing left no violation. The chain-start rule looked for ring registers on the mux's own net, which the tree
+       had replaced, so chain 2 started on a ring register. The same flow without padding stopped with 3 gcells.
+       30,681 cells, SLVT 19.3%.
+   * - 16
+     - working tree of 85236c9
+     - global route, stopped
+     -
+     -
+     - 4 tracks on M5
+     - Ring registers found through the ring clock tree; M5 then held back nothing either.
+   * - 17
+     - 85236c9
+     - final and ECO
+     - +23.2 (sign-off +35.8)
+     - +10.5 (sign-off +10.1)
+     - none
+     - 30,387 cells, 12,039 buffers added by the flow. A whole sign-off run of this layout (not recorded) failed
+       placement (1,264 hold buffers across the port regions' edges), grid (1,702 VDD and 1,672 VSS pins cut off) and
+       LVS (two rail opens): the stagger took the only stack of some short rails in the channels.
+   * - 18
+     - 0f74ef4
+     - final and ECO
+     - +6.4 (sign-off +18.3)
+     - +6.7
+     - none
+     - Spine rails alone are thinned, and repair buffers leave the port register groups before each save. The ECO
+       read its starting slack against a port reference chosen from estimates (+19.5 ps) and swapped nothing.
+   * - 19
+     - a7caf50
+     - final and ECO
+     - +15.8 (sign-off +26.1)
+     - +7.2 (sign-off +10.4, shift +8.4)
+     - none
+     - The ECO chooses the port reference again on extracted wires and swaps paths within 15 ps (24 cells). 30,239
+       cells, 11,941 buffers added by the flow, SLVT 17.5%. This is the layout of the closure.
+
+Between runs 14 and 15, global routing on the placement of run 14 with the held-back shares of run 14 ended with 236
+tracks over. Routability-driven placement from global routes instead of estimates gave 209, and a site of padding on
+each side of every cell gave 154, with placement setup at +45.1 ps against +28.1. On that placement after the tree,
+holding nothing back on M2 to M6 left 1 track (53 with 5% on M2 and M3).
