@@ -213,12 +213,12 @@ Leakage is the slow corner's (SS, 100 C), from the Liberty of each cell.
      - Cells, run 11
      - Area (um2), run 11
      - Leakage (uW), run 11
-     - Cells, run 19 (commit a7caf50)
+     - Cells, run 21
    * - Port buffers
      - 727
      - 54.5
      - 8.8
-     - 790
+     - 785
    * - Scan out buffer
      - 1
      - 0.1
@@ -228,47 +228,47 @@ Leakage is the slow corner's (SS, 100 C), from the Liberty of each cell.
      - 871
      - 215.7
      - 273.1
-     - 951
+     - 851
    * - Design repair, timing-driven placement
      - 5,482
      - 521.4
      - 358.6
-     - 6,330
+     - 6,303
    * - Design repair, placement
      - 829
      - 85.7
      - 71.5
-     - 835
+     - 1,087
    * - Setup repair, all stages
      - 900
      - 86.9
      - 72.7
-     - 830
+     - 825
    * - Hold repair, clock tree stage
      - 2,836
      - 239.3
      - 3.5
-     - 1,256
+     - 1,310
    * - Design repair, global route
      - 14,213
      - 1,304.2
      - 491.6
-     - 5
+     - 1
    * - Hold repair, global route
      - 1,042
      - 81.4
      - 1.4
-     - 917
+     - 954
    * - Design repair, routed
      - 168
      - 15.2
      - 0.3
-     - 0 (and 5 in the tree stage's design repair, 18 in the ECO's hold repair)
+     - 0 (and 4 in the tree stage's design repair, 247 in the ECO's hold repair)
    * - Total
      - 27,069
      - 2,604.3
      - 1,281.4
-     - 11,941
+     - 12,371
 
 Design repair on global routes
 ------------------------------
@@ -406,50 +406,48 @@ are kept with ``set_dont_touch``. A register counts as a ring register by the tr
 first version looked at the mux's own net, which the tree had replaced, so one chain started on a ring register and
 the scan input's path missed by 208 ps at the tree stage of run 15.
 
-``make top-buffers`` on run 19 (commit a7caf50), the layout of the closure:
+``make top-buffers`` on run 21, the layout of the closure (runs/release.rst):
 
 .. code-block:: text
 
    step                                           clock        scan request bro result retu       drain       ports   top logic       total
-   port buffers                                       0          62           0           0         136         592           0         790
-   clock tree                                       951           0           0           0           0           0           0         951
-   design repair, timing-driven placement             0         442        2140         786        1486          89        1387        6330
-   design repair, placement                           0          12         492         158         157           0          16         835
-   setup repair, placement                            0          82         123          57         269          16         144         691
-   setup repair, cts                                  0          17          56          12          13           0          41         139
-   hold repair, cts                                   0         339           0           0          20         880          17        1256
-   design repair, global route                        0           0           4           1           0           0           0           5
-   hold repair, global route                          0         153           0         124         136         417          87         917
-   total                                            951        1116        2815        1138        2217        2012        1692       11941
-   buffers: 11941 added by the flow, 2241 from the netlist
+   port buffers                                       0          59           0           0         136         590           0         785
+   clock tree                                       851           0           0           0           0           0           0         851
+   design repair, timing-driven placement             0         467        2114         795        1457          94        1376        6303
+   design repair, placement                           0          12         686         169         196           0          24        1087
+   setup repair, placement                            0          82          77          72         280          14         174         699
+   setup repair, cts                                  0          25          28           0           8           0          65         126
+   hold repair, cts                                   0         273           0           0          27         997          13        1310
+   design repair, global route                        0           0           0           1           0           0           0           1
+   hold repair, global route                          0         150           0         228         300         203          73         954
+   hold repair, routed                                0         101           0           0          16         120          10         247
+   total                                            851        1176        2905        1265        2420        2018        1736       12371
+   buffers: 12371 added by the flow, 2242 from the netlist
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run 11
-     - Run 19
+     - Run 21
    * - Routed cells
      - 45,433
-     - 30,239
+     - 30,703
    * - Buffers and inverters the flow added
      - 27,069
-     - 11,941
+     - 12,371
    * - Their area (um2)
      - 2,604.3
-     - 1,204.6
+     - 1,316.0
    * - Their leakage at SS (mW)
      - 1.28
-     - 0.53
+     - 0.61
    * - Hold buffers on scan links
      - 2,463
-     - 492
-   * - Setup at sign-off, SS, functional
-     - +22.4 ps
-     - +26.1 ps (``--only slack`` on run 19)
-   * - Hold at sign-off, FF
-     - +6.6 ps
-     - +10.4 ps functional, +8.4 ps shift
+     - 524
+   * - Setup and hold at sign-off
+     - see runs/top_signoff.rst, third run
+     - see runs/release.rst
 
 The port buffers and the hold buffers on port paths stay, for the reasons above. Taking ``buffer_ports`` out was not
 tried.

@@ -251,7 +251,7 @@ instead, and the cell density where the overflow was left:
      - 4 over on M5, stopped
      -
      -
-   * - 17 to 20
+   * - 17 to 21
      - nothing held back on M5 either
      - none
      - none

@@ -139,7 +139,7 @@ regardless, where it should stop; the spine's density is the cause to work on.
 Closure pass
 ------------
 
-Runs 12 to 19 took the top from run 11 to the layout of the closure. Runs 13 and 14 went in a second checkout, so
+Runs 12 to 21 took the top from run 11 to the layout of the closure. Runs 13 and 14 went in a second checkout, so
 that two variants could run side by side. Figures are the flow's own unless marked sign-off, and the flow's port
 figures count the 12 ps port allowance (runs/top_clock_reference.rst).
 
@@ -220,7 +220,25 @@ figures count the 12 ps port allowance (runs/top_clock_reference.rst).
      - +7.2 (sign-off +10.4, shift +8.4)
      - none
      - The ECO chooses the port reference again on extracted wires and swaps paths within 15 ps (24 cells). 30,239
-       cells, 11,941 buffers added by the flow, SLVT 17.5%. This is the layout of the closure.
+       cells, 11,941 buffers added by the flow, SLVT 17.5%. Sign-off's grid check found 172 VDD pins cut off on the
+       spine's first and last rows, and its legality check 423 port-region members outside their region.
+   * - 20
+     - 2df9d04
+     - final and ECO
+     - +24.8 (sign-off +34.8)
+     - +10.5 (sign-off +4.6, shift +3.5)
+     - none
+     - Rails in the banks' halo keep their stacks, and the final database leaves the port regions out. Placement,
+       grid, LVS and slack passed at sign-off, but hold at FF fell under the +6.6 ps of run 11. 30,456 cells,
+       12,124 buffers added by the flow, SLVT 21.9%.
+   * - 21
+     - see runs/release.rst
+     - final and ECO
+     - +24.7
+     - +12.7
+     - none
+     - The ECO repairs hold to 8 ps in both modes, not only below zero (247 hold buffers, 68 cells resized). This is
+       the layout of the closure.
 
 Between runs 14 and 15, global routing on the placement of run 14 with the held-back shares of run 14 ended with 236
 tracks over. Routability-driven placement from global routes instead of estimates gave 209, and a site of padding on
