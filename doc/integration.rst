@@ -229,9 +229,12 @@ routes in them, and both LEFs leave them open. M6 runs horizontally, so a band c
      - 141.48, 153.00, 164.52, 176.04, 187.56, 199.08, 210.60, 222.12, 233.64
      - the same
 
-The top keeps the same band heights free across the whole die, in the 11.88 um channels between the bank columns and
-in the margins beyond the outer banks too, so a bus can follow a band across a whole row of banks (since commit
-150858c; the top of run 11 still had 246 M6 wire pieces in the channels' band heights).
+The top keeps the same band heights free of its signal wires across the whole die, in the 11.88 um channels between
+the bank columns and in the margins beyond the outer banks too (since commit 150858c; the top of run 11 still had 246
+M6 wire pieces in the channels' band heights). In each channel one VDD and VSS strap pair, at x = 104.7, 212.7 and
+320.7 um, drops a stack from every rail to M7, and the stacks' M6 pads (0.52 um wide, one on each rail, 0.27 um apart)
+sit inside the bands. The final database's bands therefore stop 0.2 um short of each such strap pair, and a bus that
+crosses a channel must pass those pads on the M6 tracks between them.
 
 Scan
 ----

@@ -132,6 +132,61 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# The M6 reserve bands run across the channels, where each channel's strap pair drops a stack from every rail to M7.
+# Those stacks' M6 pads sit in the bands or next to their edges, which the router lists as supply shapes too close to
+# a blockage (DRT-9916, 36 of them). The routed signals kept out of the whole band; the final database's bands stop
+# short of each strap pair outside the banks, so that they name only tracks a bus can take.
+set m6 [[ord::get_db_tech] findLayer M6]
+set die [$block getDieArea]
+set clearance [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+set columns {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                lappend columns [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+            }
+        }
+    }
+}
+set columns [lsort -unique -integer -index 0 $columns]
+set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set trimmed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m6 || [$box xMin] != [$die xMin] || [$box xMax] != [$die xMax]} {
+        continue
+    }
+    lassign [list [$box yMin] [$box yMax]] low high
+    set cuts {}
+    foreach column $columns {
+        lassign $column left right
+        set over_bank 0
+        foreach bank $banks {
+            if {$left >= [$bank xMin] && $right <= [$bank xMax]} {
+                set over_bank 1
+            }
+        }
+        if {!$over_bank} {
+            lappend cuts $column
+        }
+    }
+    odb::dbObstruction_destroy $obstruction
+    set start [$die xMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut left right
+        if {$left > $start} {
+            odb::dbObstruction_create $block $m6 $start $low $left $high
+        }
+        set start [expr {max($start, $right)}]
+    }
+    if {$start < [$die xMax]} {
+        odb::dbObstruction_create $block $m6 $start $low [$die xMax] $high
+    }
+    incr trimmed
+}
+puts "eco: $trimmed M6 reserve bands stop short of the strap pairs outside the banks"
+
 # The database and DEF are written before extraction, which drops the router's patches.
 source $::env(FLOW_DIR)/common/save.tcl
 
