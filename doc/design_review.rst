@@ -265,8 +265,9 @@ run that shows the fix; state is that of the release run (runs/release.rst).
      - The top's wires crossed the M6 reserve in the channels between bank columns (246 pieces in run 11), so an L1
        bus could not cross a row of banks.
      - minor
-     - The bands run across the whole die (150858c).
-     - the floorplan log (18 bands across the die)
+     - The bands run across the whole die (150858c). In the final database they stop 0.2 um short of the one strap
+       pair in each channel, whose rail stacks put M6 pads in them (c50b281); a bus passes the pads between rails.
+     - the floorplan log (18 bands across the die); the closure check (no router entry)
    * - S9
      - OpenROAD's legality check read 423 members of the port-register regions as outside them, though each lies
        inside its region's box.

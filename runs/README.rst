@@ -168,3 +168,93 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - IR 1.12% and 1.07% of the 2% share; flat +16.8
+   * - bank_signoff.rst (third run)
+     - 39c151d
+     - lsq_bank
+     - whole sign-off: gatesim failed on a half-written bench, all else passed
+     - +37.5 (sign-off)
+     - 0
+     - +9.9 (FF, sign-off)
+     - 0
+     - 0
+     - IR 0.65% of the 1% share
+   * - top_route.rst (run 12)
+     - b8da71b, 9684a7a
+     - lsq_top
+     - routed, GDS, ECO
+     - +9.8 (flow, ports 12 ps early)
+     - 0
+     - +9.7 (FF, flow)
+     - 6,722 (global route)
+     - 0
+     - 45,179 cells, SLVT 23.7%
+   * - top_route.rst (runs 13, 14, 16)
+     - see record
+     - lsq_top
+     - global route: overflow, stopped by the flow
+     -
+     -
+     -
+     - 412, 170, 4 tracks
+     -
+     -
+   * - top_route.rst (run 15)
+     - see record
+     - lsq_top
+     - routed, GDS, ECO
+     - -141.6 (a scan input into a ring register), +11.3 on core_clk
+     - -141.6
+     - +10.4 (FF, flow)
+     - 0
+     - 0
+     - 30,681 cells
+   * - top_route.rst (run 17)
+     - 85236c9
+     - lsq_top
+     - routed, GDS, ECO; whole sign-off (not recorded): placement, grid, lvs, ir failed
+     - +35.8 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 0
+     - 0
+     - 30,387 cells, 12,039 buffers added
+   * - top_route.rst (runs 18 to 20)
+     - 0f74ef4, a7caf50, 2df9d04
+     - lsq_top
+     - routed, GDS, ECO; --only slack, grid, placement, lvs
+     - +18.3, +26.1, +34.8 (sign-off)
+     - 0
+     - +10.4, +10.4, +4.6 (FF, sign-off)
+     - 0
+     - 0
+     - 30,456 cells in run 20
+   * - top_congestion.rst, top_buffers.rst, top_clock_reference.rst, top_drc.rst
+     - see records
+     - lsq_top
+     - the closure's classes: overflow, buffers, port reference, DRC
+     - see records
+     -
+     -
+     -
+     -
+     -
+   * - bench_findings.rst
+     - bbb2089, c38e8d0
+     - both
+     - mutants and replay breakdown
+     -
+     -
+     -
+     -
+     -
+     - mutants bank 30 of 30 and 19 of 20, top 29 of 30 and 20 of 20
+   * - handoff.rst
+     - 1320856
+     - both
+     - hand-off views against sign-off
+     -
+     -
+     -
+     -
+     -
+     - top Liberty up to 81 ps optimistic on inputs

@@ -237,8 +237,10 @@ figures count the 12 ps port allowance (runs/top_clock_reference.rst).
      - +24.7
      - +12.7
      - none
-     - The ECO repairs hold to 8 ps in both modes, not only below zero (247 hold buffers, 68 cells resized). This is
-       the layout of the closure.
+     - The ECO repairs hold to 8 ps in both modes, not only below zero (247 hold buffers, 68 cells resized). The
+       router's final check listed 36 VDD stack pads in the channels too close to the M6 band blockages (DRT-9916),
+       which the closure check failed on; the final database's bands now stop short of those strap pairs, with the
+       wires and cells unchanged (c50b281). This is the layout of the closure.
 
 Between runs 14 and 15, global routing on the placement of run 14 with the held-back shares of run 14 ended with 236
 tracks over. Routability-driven placement from global routes instead of estimates gave 209, and a site of padding on
