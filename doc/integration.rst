@@ -105,29 +105,31 @@ as their clock tree paths.
      - View's clock tree path, latest
    * - ``core_clk``
      - SS
-     - 425.3
-     - 413 to 479
-     - 421.7
+     - 415.9
+     - 405 to 441
+     - (runs/handoff.rst)
    * - ``core_clk``
      - FF
-     - 255.9
-     - 248 to 284
-     - 259.0
+     - 247.6
+     - 237 to 258
+     - (runs/handoff.rst)
    * - ``ring_clk``
      - SS
-     - 80.1
+     - 67.9
      -
-     - 80.2
+     -
    * - ``ring_clk``
      - FF
-     - 46.5
+     - 42.8
      -
-     - 47.1
+     -
 
-The register spread is from ``build/lsq_top/reports/6_eco_clock.rpt`` of run 11, and the view's figure is its table
-entry at a sharp input edge (runs/handoff.rst). Use 425 ps at SS and 256 ps at FF as the latency of ``core_clk`` at
-the pin, and 80 ps and 47 ps for ``ring_clk``. The banks' clock pins are reached 257 to 266 ps after the block's pin
-at SS, and each bank adds 187 ps of its own.
+The mean register arrivals are the release run's (runs/release.rst), and the register spread is from
+``build/lsq_top/reports/6_eco_clock.rpt`` of the same layout. Use 416 ps at SS and 248 ps at FF as the latency of
+``core_clk`` at the pin, and 68 ps and 43 ps for ``ring_clk``. The banks' clock pins are reached 207 to 239 ps after
+the block's pin at SS, and each bank adds 187 ps of its own to the mean of its registers (the view's ``.clock`` file).
+The views' clock tree paths of run 11 are compared with sign-off in runs/handoff.rst; those of the release layout
+were not compared.
 
 Setup uncertainty is 26 ps on ``core_clk`` and 150 ps on ``ring_clk``, hold uncertainty 8 ps on both. The block's
 timing was signed off with a BUFx4 driving each input, clocks included, and 10 fF on each output.
@@ -204,8 +206,8 @@ sign-off configuration: 45 VDD and 32 VSS pads over the die. A chip bump map wit
 analysis.
 
 The specification allows 3% of static drop per rail, shared as 1% in each bank and 2% in the top, because the drops of
-the two levels add. The bank read 0.67% (4.7 mV) of its 1% (runs/bank_signoff.rst) and the top 1.12% on VDD and
-1.07% on VSS of its 2% (runs/top_signoff.rst, third run), so the block as a whole stays under 1.8%. Both rest on 1.5 mW
+the two levels add. The bank read 0.65% of its 1% and the top 1.59% (11.1 mV) of its 2% in the release run
+(runs/release.rst), so the block as a whole stays under 2.3%. Both rest on 1.5 mW
 for each register file and are estimates. The top's sign-off power is 133.7 mW over the bench's sustained workload,
 most of it in the 24 register files (runs/top_signoff.rst, third run).
 

@@ -23,16 +23,16 @@ lsq_top,bench_forwards_per_kcycle,1000
 lsq_top,bench_load_searches_per_kcycle,2000
 lsq_top,bench_snoops_per_kcycle,1000
 lsq_top,bench_store_searches_per_kcycle,1000
-lsq_top,cell_area_um2,5939.31
-lsq_top,core_area_um2,99366.8
+lsq_top,cell_area_um2,4662.45
+lsq_top,core_area_um2,95963.8
 lsq_top,die_area_um2,100893
-lsq_top,excepted_endpoints,52
+lsq_top,excepted_endpoints,40
 lsq_top,exceptions,8
-lsq_top,hold_slack_ns,0.006565
+lsq_top,hold_slack_ns,0.007204
 lsq_top,max_delays_ns,0.869
 lsq_top,period_ns,0.869
-lsq_top,power_mw,133.692
-lsq_top,setup_slack_ns,0.022384
+lsq_top,power_mw,131.451
+lsq_top,setup_slack_ns,0.034782
 lsq_top,synth_cells,18262
 lsq_top,timed_endpoints,27032
-lsq_top,wire_length_um,793982
+lsq_top,wire_length_um,758578
