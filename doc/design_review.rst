@@ -206,7 +206,7 @@ Sign-off findings
 -----------------
 
 These came from the whole sign-off runs and the closure pass after the RTL freeze (runs/). Cover names the check or
-run that shows the fix; state is that of the release run (runs/release.rst).
+run that shows the fix. In the release run (runs/release.rst) every cover of S1 to S9 passed; S10 and S11 stay open.
 
 .. list-table::
    :header-rows: 1

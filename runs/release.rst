@@ -202,4 +202,5 @@ in the same hours.
 A run with ``--release`` of the top on the same layout followed; its verdict is below. The bank's run with
 ``--release`` was not started in this session's time.
 
-«RELEASERUN»
+``signoff run signoff/lsq_top.toml --release -j 14`` started at 22:30 on the release clone, against the record that
+the release run wrote; at this commit it has not ended.
