@@ -199,6 +199,9 @@ Duration
 and a CI run went on beside it. A clean clone of the same commit passed ``.ci/run`` with an empty HOME in 31 min 58 s
 in the same hours.
 
+``make handoff`` on the same clean checkout then built every hand-off view of both levels into build/handoff/, with
+their manifests, in 1 min 47 s.
+
 A run with ``--release`` of the top on the same layout followed; its verdict is below. The bank's run with
 ``--release`` was not started in this session's time.
 
