@@ -202,8 +202,16 @@ in the same hours.
 ``make handoff`` on the same clean checkout then built every hand-off view of both levels into build/handoff/, with
 their manifests, in 1 min 47 s.
 
-A run with ``--release`` of the top on the same layout followed; its verdict is below. The bank's run with
-``--release`` was not started in this session's time.
+Runs with ``--release`` followed on the same layouts, in the release clone, against the record that the release run
+wrote (``signoff run signoff/LEVEL.toml --release -j 14``), one after the other:
 
-``signoff run signoff/lsq_top.toml --release -j 14`` started at 22:30 on the release clone, against the record that
-the release run wrote; at this commit it has not ended.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2792 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lsq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's release run took 47 minutes (22:30 to 23:17). The bank's started at 23:17; at this commit it has not
+ended.
