@@ -213,5 +213,11 @@ wrote (``signoff run signoff/LEVEL.toml --release -j 14``), one after the other:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS lsq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The top's release run took 47 minutes (22:30 to 23:17). The bank's started at 23:17; at this commit it has not
-ended.
+The top's release run took 47 minutes (22:30 to 23:17). The bank's followed (23:17 to 23:38):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 841 s
+   SIGNOFF PASS lsq_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Both levels pass the release bars.
