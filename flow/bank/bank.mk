@@ -145,6 +145,13 @@ $(BANK_FINAL_DIR)/lsq_bank.gds: $(BANK_FINAL_DIR)/lsq_bank.def flow/common/strea
 	@mv $(@:.gds=.part.gds) $@
 	@grep '^stream:' $(BANK_DIR)/reports/stream.log
 
+# parasitics of the final bank, extracted as sign-off extracts them, for its views and the hand-off
+$(BANK_FINAL_DIR)/lsq_bank.spef: $(BANK_FINAL_DIR)/lsq_bank.def flow/common/extract.tcl flow/common/cut_resistance.tcl
+	@DEF_FILE=$< SPEF_FILE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SET_RC_TCL=$(SET_RC_TCL) \
+	    RCX_RULES=$(RCX_RULES) $(call view,flow/common/extract.tcl,$(BANK_DIR)/reports/extract.log) \
+	    || { tail -20 $(BANK_DIR)/reports/extract.log; exit 1; }
+	@grep '^extract:' $(BANK_DIR)/reports/extract.log
+
 # picture of the routed bank
 $(BANK_DIR)/reports/final.png: $(BANK_FINAL_DIR)/lsq_bank.def flow/common/picture.tcl
 	@DEF_FILE=$(BANK_FINAL_DIR)/lsq_bank.def IMAGE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \

@@ -180,6 +180,13 @@ $(TOP_FINAL_DIR)/lsq_top.gds: $(TOP_FINAL_DIR)/lsq_top.def $(BANK_GDS) flow/comm
 	mv $(@:.gds=.part.gds) $@
 	grep '^stream:' $(TOP_DIR)/reports/stream.log
 
+# parasitics of the final top, extracted as sign-off extracts them, for its views and the hand-off
+$(TOP_FINAL_DIR)/lsq_top.spef: $(TOP_FINAL_DIR)/lsq_top.def flow/common/extract.tcl flow/common/cut_resistance.tcl
+	DEF_FILE=$< SPEF_FILE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" SET_RC_TCL=$(SET_RC_TCL) \
+	    RCX_RULES=$(RCX_RULES) $(call view,flow/common/extract.tcl,$(TOP_DIR)/reports/extract.log) \
+	    || { tail -20 $(TOP_DIR)/reports/extract.log; exit 1; }
+	grep '^extract:' $(TOP_DIR)/reports/extract.log
+
 # picture of the routed top
 $(TOP_DIR)/reports/final.png: $(TOP_FINAL_DIR)/lsq_top.def flow/top/picture.tcl
 	DEF_FILE=$(TOP_FINAL_DIR)/lsq_top.def IMAGE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" \
