@@ -91,22 +91,72 @@ $(TOP_HANDOFF)/lsq_top_%.lib: $(TOP_FINAL_DIR)/lsq_top.def $(BANK_VIEW_DIR)/lsq_
 	    || { tail -20 $(TOP_DIR)/handoff/timing_$*.log; exit 1; }
 	grep '^handoff:' $(TOP_DIR)/handoff/timing_$*.log
 
-# final netlist and parasitics of each level
-handoff_netlist = $(1).v $(1).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
+# Final netlist of each level from the router's session. The parasitics are the sign-off-equal extraction of the final
+# DEF (flow/common/extract.tcl), one file for every corner because the kit has one RC set. The router's own extraction
+# gave 4 to 6% more capacitance per net at the median and up to 44% more on single nets.
+handoff_netlist = $(1).v $(1).pg.v
+handoff_parasitics = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
 
 $(call handoff_netlist,$(BANK_HANDOFF)/lsq_bank) &: $(BANK_FINAL_DIR)/lsq_bank.def flow/handoff/netlist.tcl
 	mkdir -p $(BANK_HANDOFF) $(BANK_DIR)/handoff
-	HANDOFF_DB=$(BANK_ECO_DB) OUT_PREFIX=$(BANK_HANDOFF)/lsq_bank CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(RCX_RULES) \
+	HANDOFF_DB=$(BANK_ECO_DB) OUT_PREFIX=$(BANK_HANDOFF)/lsq_bank \
 	    $(call pnr,flow/handoff/netlist.tcl,$(BANK_DIR)/handoff/netlist.log) \
 	    || { tail -20 $(BANK_DIR)/handoff/netlist.log; exit 1; }
 	grep '^handoff:' $(BANK_DIR)/handoff/netlist.log
 
 $(call handoff_netlist,$(TOP_HANDOFF)/lsq_top) &: $(TOP_FINAL_DIR)/lsq_top.def flow/handoff/netlist.tcl
 	mkdir -p $(TOP_HANDOFF) $(TOP_DIR)/handoff
-	HANDOFF_DB=$(TOP_ECO_DB) OUT_PREFIX=$(TOP_HANDOFF)/lsq_top CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(RCX_RULES) \
+	HANDOFF_DB=$(TOP_ECO_DB) OUT_PREFIX=$(TOP_HANDOFF)/lsq_top \
 	    $(call pnr,flow/handoff/netlist.tcl,$(TOP_DIR)/handoff/netlist.log) \
 	    || { tail -20 $(TOP_DIR)/handoff/netlist.log; exit 1; }
 	grep '^handoff:' $(TOP_DIR)/handoff/netlist.log
+
+$(call handoff_parasitics,$(BANK_HANDOFF)/lsq_bank): $(BANK_FINAL_DIR)/lsq_bank.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(call handoff_parasitics,$(TOP_HANDOFF)/lsq_top): $(TOP_FINAL_DIR)/lsq_top.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# The delivered SPEF of each level against sign-off's own extraction, per net and on the worst 100 setup paths at SS,
+# once sign-off has run. $(call handoff_paths,LEVEL,SPEF,NETLIST,LIBS,SDC,PATHS_IN,OUT)
+HANDOFF_CHECK_DIR ?= build/checks/parasitics
+HANDOFF_PATHS     ?= 100
+
+handoff_paths = LIB_FILES="$(4)" NETLIST_FILE=$(strip $(3)) DESIGN=$(strip $(1)) SPEF_FILE=$(strip $(2)) SDC_FILES="$(5)" \
+    PATHS_IN=$(strip $(6)) PATH_COUNT=$(HANDOFF_PATHS) PATHS_OUT=$(strip $(7)) \
+    $(call pnr,flow/handoff/path_delays.tcl,$(basename $(strip $(7))).log) || { tail -5 $(basename $(strip $(7))).log; exit 1; }
+
+# $(call handoff_compare,LEVEL,DELIVERED,SIGNOFF,NETLIST,LIBS,SDC)
+handoff_compare = mkdir -p $(HANDOFF_CHECK_DIR); \
+    $(call handoff_paths,$(1),$(3),$(4),$(5),$(6),,$(HANDOFF_CHECK_DIR)/$(1)_signoff_paths.tsv); \
+    $(call handoff_paths,$(1),$(2),$(4),$(5),$(6),$(HANDOFF_CHECK_DIR)/$(1)_signoff_paths.tsv, \
+        $(HANDOFF_CHECK_DIR)/$(1)_delivered_paths.tsv); \
+    python3 flow/handoff/compare_parasitics.py $(3) $(2) --reference-paths $(HANDOFF_CHECK_DIR)/$(1)_signoff_paths.tsv \
+        --candidate-paths $(HANDOFF_CHECK_DIR)/$(1)_delivered_paths.tsv | tee $(HANDOFF_CHECK_DIR)/$(1).log; \
+    exit $${PIPESTATUS[0]}
+
+handoff-parasitics-lsq_bank: $(BANK_HANDOFF)/lsq_bank_slow.spef $(BANK_HANDOFF)/lsq_bank.v
+	$(call handoff_compare,lsq_bank,$<,$(SIGNOFF_OUT)/lsq_bank/parasitics/SS.spef,$(BANK_HANDOFF)/lsq_bank.v, \
+	    $(SLOW_LIB_FILES) $(MACRO_LIBS),flow/constraints/lsq_bank.sdc flow/constraints/lsq_bank_func.sdc)
+
+handoff-parasitics-lsq_top: $(TOP_HANDOFF)/lsq_top_slow.spef $(TOP_HANDOFF)/lsq_top.v
+	$(call handoff_compare,lsq_top,$<,$(SIGNOFF_OUT)/lsq_top/parasitics/SS.spef,$(TOP_HANDOFF)/lsq_top.v, \
+	    $(SLOW_LIB_FILES) $(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_slow.lib,$(TOP_SDC) $(TOP_FUNC_SDC))
+
+handoff-parasitics: handoff-parasitics-lsq_bank handoff-parasitics-lsq_top
+
+# The comparison must fail on a copy of the bank's delivered SPEF whose first net of 2 fF or more has 10% more
+# capacitance (the SPEF's unit is the picofarad).
+handoff-parasitics-fails: $(BANK_HANDOFF)/lsq_bank_slow.spef
+	mkdir -p $(HANDOFF_CHECK_DIR)/bad
+	awk '!changed && /^\*D_NET/ && $$3 >= 0.002 { $$3 = sprintf("%g", $$3 * 1.1); changed = 1 } { print } \
+	    END { exit !changed }' $< > $(HANDOFF_CHECK_DIR)/bad/lsq_bank_one_net.spef
+	if python3 flow/handoff/compare_parasitics.py $< $(HANDOFF_CHECK_DIR)/bad/lsq_bank_one_net.spef \
+	    > $(HANDOFF_CHECK_DIR)/bad/one_net.log; then echo "the comparison passed a net with 10% more capacitance"; exit 1; fi
+	grep '^capacitance: 1 of' $(HANDOFF_CHECK_DIR)/bad/one_net.log
+	@echo "the comparison failed on the changed net, as it must"
 
 # SDC of each mode, as sign-off reads them
 $(BANK_HANDOFF)/lsq_bank_func.sdc: flow/constraints/lsq_bank.sdc flow/constraints/lsq_bank_func.sdc
@@ -124,8 +174,8 @@ bank_handoff_files := \
     lsq_bank.lef=$(BANK_ECO_DB),flow/views/abstract.tcl \
     $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).lib=$(BANK_ECO_DB),flow/views/timing_model.tcl) \
     $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).clock=$(BANK_ECO_DB),flow/views/timing_model.tcl) \
-    $(foreach name,lsq_bank.v lsq_bank.pg.v $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).spef), \
-        $(name)=$(BANK_ECO_DB),flow/handoff/netlist.tcl) \
+    $(foreach name,lsq_bank.v lsq_bank.pg.v,$(name)=$(BANK_ECO_DB),flow/handoff/netlist.tcl) \
+    $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).spef=$(BANK_FINAL_DIR)/lsq_bank.def,flow/common/extract.tcl) \
     lsq_bank_func.sdc=flow/constraints/lsq_bank.sdc+flow/constraints/lsq_bank_func.sdc \
     lsq_bank_shift.sdc=flow/constraints/lsq_bank_shift.sdc \
     $(foreach file,$(handoff_macro_files),$(notdir $(file))=$(file))
@@ -134,8 +184,8 @@ top_handoff_files := \
     lsq_top.odb=$(TOP_ECO_DB) lsq_top.def=$(TOP_FINAL_DIR)/lsq_top.def lsq_top.gds=$(TOP_FINAL_DIR)/lsq_top.gds \
     lsq_top.lef=$(TOP_ECO_DB),flow/handoff/abstract.tcl \
     $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).lib=$(TOP_ECO_DB)+$(BANK_VIEW_DIR)/lsq_bank_$(corner).lib,flow/handoff/timing_model.tcl) \
-    $(foreach name,lsq_top.v lsq_top.pg.v $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).spef), \
-        $(name)=$(TOP_ECO_DB),flow/handoff/netlist.tcl) \
+    $(foreach name,lsq_top.v lsq_top.pg.v,$(name)=$(TOP_ECO_DB),flow/handoff/netlist.tcl) \
+    $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).spef=$(TOP_FINAL_DIR)/lsq_top.def,flow/common/extract.tcl) \
     lsq_top_func.sdc=$(TOP_SDC)+$(TOP_FUNC_SDC) lsq_top_shift.sdc=$(TOP_SHIFT_SDC)
 
 bank_handoff_names := $(foreach entry,$(bank_handoff_files),$(firstword $(subst =, ,$(entry))))
@@ -148,4 +198,4 @@ $(TOP_HANDOFF)/manifest.txt: $(addprefix $(TOP_HANDOFF)/,$(top_handoff_names)) f
 	tclsh flow/handoff/manifest.tcl $(TOP_HANDOFF) lsq_top $(HANDOFF_STAGE) $(top_handoff_files)
 
 handoff: $(BANK_HANDOFF)/manifest.txt $(TOP_HANDOFF)/manifest.txt
-.PHONY: handoff
+.PHONY: handoff handoff-parasitics handoff-parasitics-lsq_bank handoff-parasitics-lsq_top handoff-parasitics-fails
