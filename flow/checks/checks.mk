@@ -2,6 +2,7 @@
 # equivalence of each level's last netlist to its RTL
 #
 #   make scan-shift-lsq_bank | scan-shift-lsq_top | reset-x | equiv-lsq_bank | equiv-lsq_top
+#   make scan-enable-lsq_bank | scan-enable-lsq_top | scan-enable-flat    on the sign-off runs in SIGNOFF_OUT
 #   make checks-bad-inputs    every check on a bad input, which it must fail
 #
 # The checks take the layouts as they stand and never rebuild them: run the flow first.
@@ -140,7 +141,63 @@ equiv-lsq_bank-fails: $(CHECK_DIR)/lsq_bank/chains.txt
 	    status=$$?; if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on a changed gate, not 1"; exit 1; fi
 	@echo "equivalence failed on the changed gate, as it must"
 
+# Scan enable in the shift mode, on the netlists and parasitics of each level's sign-off run: the tree from scan_en
+# to the SE pins, its insertion, and the worst setup and hold of its paths at SS and FF
+SIGNOFF_OUT          ?= build/signoff
+SCAN_ENABLE_BANK_RUN ?= $(SIGNOFF_OUT)/lsq_bank
+SCAN_ENABLE_TOP_RUN  ?= $(SIGNOFF_OUT)/lsq_top
+SCAN_ENABLE_DIR      := $(CHECK_DIR)/scan_enable
+SCAN_ENABLE_CORNERS  := SS FF
+
+scan_enable_libs = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIBS)
+scan_enable_view = $(BANK_VIEW_DIR)/lsq_bank_$(if $(filter SS,$(1)),slow,fast).lib
+
+# $(call scan_enable,RUN,CORNER,DESIGN,NETLISTS,SPEF,BANK_SPEF,LIBS,SDC,LOG)
+scan_enable = mkdir -p $(dir $(9)); \
+    RUN=$(strip $(1)) CORNER=$(strip $(2)) DESIGN=$(strip $(3)) NETLIST_FILES="$(4)" SPEF_FILE=$(strip $(5)) \
+    BANK_SPEF=$(strip $(6)) LIB_FILES="$(7)" SDC_FILES="$(8)" \
+    $(call pnr,flow/checks/scan_enable.tcl,$(9)); status=$$?; grep '^scan enable:' $(9) || tail -5 $(9); \
+    grep -q '^scan enable: PASS' $(9) && [ $$status -eq 0 ]
+
+$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner)): scan-enable-lsq_bank-%:
+	$(call scan_enable,lsq_bank,$*,lsq_bank,$(SCAN_ENABLE_BANK_RUN)/layout/final.v,$(SCAN_ENABLE_BANK_RUN)/parasitics/$*.spef,, \
+	    $(call scan_enable_libs,$*),flow/constraints/lsq_bank_shift.sdc,$(SCAN_ENABLE_DIR)/lsq_bank-$*.log)
+
+# The top alone sees each bank through its Liberty view, whose scan_en pin carries the bank's own setup and hold.
+$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_top-$(corner)): scan-enable-lsq_top-%:
+	$(call scan_enable,lsq_top,$*,lsq_top,$(SCAN_ENABLE_TOP_RUN)/layout/final.v,$(SCAN_ENABLE_TOP_RUN)/parasitics/$*.spef,, \
+	    $(call scan_enable_libs,$*) $(call scan_enable_view,$*),$(TOP_SHIFT_SDC),$(SCAN_ENABLE_DIR)/lsq_top-$*.log)
+
+$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-flat-$(corner)): scan-enable-flat-%:
+	$(call scan_enable,flat,$*,lsq_top,$(SCAN_ENABLE_BANK_RUN)/layout/final.v $(SCAN_ENABLE_TOP_RUN)/layout/final.v, \
+	    $(SCAN_ENABLE_TOP_RUN)/parasitics/$*.spef,$(SCAN_ENABLE_BANK_RUN)/parasitics/$*.spef,$(call scan_enable_libs,$*), \
+	    $(TOP_SHIFT_SDC),$(SCAN_ENABLE_DIR)/flat-$*.log)
+
+scan-enable-lsq_bank: $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner))
+scan-enable-lsq_top: $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_top-$(corner))
+scan-enable-flat: $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-flat-$(corner))
+scan-enable: scan-enable-lsq_bank scan-enable-lsq_top scan-enable-flat
+
+# The bank's shift SDC with scan_en held at 1 again, as in the first release, leaves no path from scan_en to time.
+# The bad input runs on the flow's own final netlist and extraction, so that it needs no sign-off run.
+$(SCAN_ENABLE_DIR)/bad/lsq_bank_shift_held.sdc: flow/constraints/lsq_bank_shift.sdc
+	mkdir -p $(@D)
+	cp $< $@
+	printf '%s\n' '# scan enable held high' 'set_case_analysis 1 [get_ports scan_en]' >> $@
+
+scan-enable-fails: $(SCAN_ENABLE_DIR)/bad/lsq_bank_shift_held.sdc $(CHECK_DIR)/lsq_bank/chains.txt $(BANK_FINAL_DIR)/lsq_bank.spef
+	if $(call scan_enable,lsq_bank,SS,lsq_bank,$(CHECK_DIR)/lsq_bank/lsq_bank.v,$(BANK_FINAL_DIR)/lsq_bank.spef,, \
+	    $(call scan_enable_libs,SS),$<,$(SCAN_ENABLE_DIR)/bad/held.log); then \
+	    echo "scan enable passed with scan_en held"; exit 1; fi
+	grep -q '^scan enable: FAIL .*no timed path from scan_en' $(SCAN_ENABLE_DIR)/bad/held.log
+	@echo "scan enable failed with scan_en held, as it must"
+
+$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner) scan-enable-lsq_top-$(corner) scan-enable-flat-$(corner)) \
+scan-enable-fails: THREADS = $(CHECK_THREADS)
+
 checks-bad-inputs: scan-shift-lsq_bank-fails reset-x-fails equiv-lsq_bank-fails
 
 .PHONY: scan-shift-lsq_bank scan-shift-lsq_top scan-shift-lsq_bank-fails reset-x reset-x-lsq_top reset-x-lsq_bank \
-    reset-x-fails equiv-lsq_bank equiv-lsq_top equiv-lsq_bank-fails checks-bad-inputs
+    reset-x-fails equiv-lsq_bank equiv-lsq_top equiv-lsq_bank-fails checks-bad-inputs scan-enable scan-enable-lsq_bank \
+    scan-enable-lsq_top scan-enable-flat scan-enable-fails \
+    $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner) scan-enable-lsq_top-$(corner) scan-enable-flat-$(corner))
