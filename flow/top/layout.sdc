@@ -9,8 +9,8 @@ set_case_analysis 0 [get_ports test_mode]
 # The functional mode holds scan_en at 0 and the shift mode gives it most of its
 # 10 ns period, so the layout builds its tree for slew and load rather than for the
 # functional clock. Hold stays timed on scan_en and on every scan path, which the
-# functional case analysis of scan_en would switch off. Sign-off times both modes
-# from the level's own constraints.
+# functional case analysis of scan_en would switch off. Hold against core_clk is the
+# same check as in the shift mode, where sign-off times scan_en with it left free.
 set_false_path -setup -from [get_ports scan_en]
 
 # The flat run of the whole block references the ports to the mean clock arrival over every register, nearly all of
