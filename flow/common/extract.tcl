@@ -1,7 +1,8 @@
 # Parasitics of a routed level, extracted as sign-off extracts them
 #
-# The router's own extraction gave about 15% more capacitance per net than sign-off's and leaves the vias at 0 ohm, so
-# the views and the delivered parasitics come from this extraction of the final DEF, with the kit's via resistance.
+# The router's own extraction gave 4 to 6% more capacitance than sign-off's at the median net, up to 44% on single
+# nets, and leaves the vias at 0 ohm, so the views and the delivered parasitics come from this extraction of the
+# final DEF, with the kit's via resistance.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
