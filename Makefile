@@ -10,8 +10,9 @@ include flow/bank/bank.mk
 include flow/checks/checks.mk
 
 SIGNOFF ?= signoff
-# extra options of the whole sign-off runs, such as --record or --release
+# extra options of the whole sign-off runs, such as --record or --release, and their parallel jobs
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 LEVELS  := lsq_bank lsq_top
 
 # sign-off of the sources: lock, design description and bench on the RTL
@@ -85,7 +86,7 @@ closure-check-fails:
 	if tclsh flow/checks/closure.tcl lsq_bank tests/cases/closure_missed_hold.rpt tests/cases/closure_one_short.drc \
 	    build/checks/nothing_pending; then echo "the closure check passed a missed hold and a short"; exit 1; fi
 
-checks-fail: closure-check-fails
+checks-fail: closure-check-fails scan-enable-fails handoff-parasitics-fails
 
 # flat timing of the top with every bank copy, from the last whole sign-off run of each level
 SIGNOFF_OUT ?= build/signoff
@@ -125,10 +126,11 @@ signoff: macros
 	$(MAKE) bank-route bank-final-picture
 	$(MAKE) top-route top-final-picture
 	status=0; \
-	$(SIGNOFF) run signoff/lsq_bank.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_bank || status=1; \
-	$(SIGNOFF) run signoff/lsq_top.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_top || status=1; \
+	$(SIGNOFF) run signoff/lsq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_bank || status=1; \
+	$(SIGNOFF) run signoff/lsq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_top || status=1; \
 	$(MAKE) -k flat-timing port-groups targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
-	    scan-shift-lsq_bank scan-shift-lsq_top reset-x equiv-lsq_bank equiv-lsq_top || status=1; \
+	    scan-shift-lsq_bank scan-shift-lsq_top reset-x equiv-lsq_bank equiv-lsq_top \
+	    scan-enable-lsq_bank scan-enable-lsq_top scan-enable-flat || status=1; \
 	exit $$status
 
 # what CI runs: the sources' checks beside the layout of both levels, then the checks of the layouts
