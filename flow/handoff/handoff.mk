@@ -74,22 +74,30 @@ $(TOP_HANDOFF)/lsq_top.lef: $(TOP_FINAL_DIR)/lsq_top.def flow/handoff/abstract.t
 	    || { tail -20 $(TOP_DIR)/handoff/abstract.log; exit 1; }
 	grep '^abstract:' $(TOP_DIR)/handoff/abstract.log
 
-# lsq_top Liberty, one session a corner, with the bank's view of the same corner. The functional SDC is read without
-# its driving cells, whose delay every arc would otherwise carry.
+# lsq_top Liberty, one session a corner, with the bank's view of the same corner, on the parasitics that sign-off
+# extracts. The functional SDC is read without its driving cells, whose delay every arc would otherwise carry, and
+# the arcs are then set again in a harness at the drivers' slews, as for the bank.
 TOP_VIEW_SDC := $(TOP_DIR)/handoff/lsq_top_views.sdc
 
 $(TOP_VIEW_SDC): $(TOP_SDC) $(TOP_FUNC_SDC)
 	mkdir -p $(@D)
 	cat $^ | grep -v '^ *set_driving_cell' > $@
 
-$(TOP_HANDOFF)/lsq_top_%.lib: $(TOP_FINAL_DIR)/lsq_top.def $(BANK_VIEW_DIR)/lsq_bank_%.lib $(TOP_VIEW_SDC) \
-    flow/handoff/timing_model.tcl
+$(TOP_HANDOFF)/lsq_top_%.lib: $(TOP_FINAL_DIR)/lsq_top.def $(TOP_FINAL_DIR)/lsq_top.spef $(BANK_VIEW_DIR)/lsq_bank_%.lib \
+    $(TOP_VIEW_SDC) flow/handoff/timing_model.tcl flow/views/arcs.tcl flow/views/close_arcs.tcl
 	mkdir -p $(@D)
 	CORNER=$* CORNER_LIB_FILES="$(view_libs_$*)" BLOCK_LIBS="$(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_$*.lib" \
-	HANDOFF_DB=$(TOP_ECO_DB) SDC_FILE=$(TOP_VIEW_SDC) SET_RC_TCL=$(SET_RC_TCL) RCX_RULES=$(RCX_RULES) LIB_FILE=$@ \
+	HANDOFF_DB=$(TOP_ECO_DB) SDC_FILE=$(TOP_VIEW_SDC) SPEF_FILE=$(TOP_FINAL_DIR)/lsq_top.spef LIB_FILE=$@ \
+	RAW_LIB_FILE=$(TOP_DIR)/handoff/uncorrected/$(@F) OUTPUT_LOAD=$(VIEW_OUTPUT_LOAD) \
+	LEVEL_SDC_FILES="$(TOP_SDC) $(TOP_FUNC_SDC)" PORTS_FILE=$(TOP_DIR)/handoff/uncorrected/lsq_top_$*.ports \
 	    $(call pnr,flow/handoff/timing_model.tcl,$(TOP_DIR)/handoff/timing_$*.log) \
 	    || { tail -20 $(TOP_DIR)/handoff/timing_$*.log; exit 1; }
-	grep '^handoff:' $(TOP_DIR)/handoff/timing_$*.log
+	CORNER_LIB_FILES="$(view_libs_$*)" BLOCK_LIBS="$(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_$*.lib" LIB_FILE=$@ \
+	CELL=lsq_top CLOCK_PATTERNS='ring_clk ring_* core_clk *' LEVEL_SDC_FILES="$(TOP_SDC) $(TOP_FUNC_SDC)" \
+	PORTS_FILE=$(TOP_DIR)/handoff/uncorrected/lsq_top_$*.ports HARNESS_FILE=$(TOP_DIR)/handoff/uncorrected/lsq_top_$*_harness.v \
+	    $(VIEW_STA) -no_init -no_splash -threads $(THREADS) -exit flow/views/close_arcs.tcl >> $(TOP_DIR)/handoff/timing_$*.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/handoff/timing_$*.log; exit 1; }
+	grep '^\(handoff\|views\):' $(TOP_DIR)/handoff/timing_$*.log
 
 # Final netlist of each level from the router's session. The parasitics are the sign-off-equal extraction of the final
 # DEF (flow/common/extract.tcl), one file for every corner because the kit has one RC set. The router's own extraction

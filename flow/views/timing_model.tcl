@@ -19,7 +19,7 @@ if {$direct_sinks > 16} {
     puts "views: clock tree found, propagated clock"
 }
 
-# A routed bank is timed on its extracted wires, a placed one on estimates.
+# A routed bank is timed on the parasitics that sign-off extracts, a placed one on estimates.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -28,14 +28,29 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-    puts "views: routed database, extracted parasitics"
+    if {$::env(SPEF_FILE) eq ""} {
+        error "views: a routed database needs its sign-off parasitics"
+    }
+    read_spef $::env(SPEF_FILE)
+    puts "views: routed database, parasitics from $::env(SPEF_FILE)"
 } else {
     estimate_parasitics -placement
     puts "views: placed database, estimated parasitics"
 }
 
-write_timing_model -library_name lsq_bank_$::env(CORNER) -cell_name lsq_bank $::env(LIB_FILE)
+# model as the timer writes it
+file mkdir [file dirname $::env(RAW_LIB_FILE)]
+write_timing_model -library_name lsq_bank_$::env(CORNER) -cell_name lsq_bank $::env(RAW_LIB_FILE)
+
+# port arcs from the derated timing
+source [file dirname [info script]]/arcs.tcl
+set measured [measure_ports {core_clk *}]
+set shifts [shift_tables $::env(RAW_LIB_FILE) $::env(LIB_FILE) $measured $::env(OUTPUT_LOAD)]
+dict for {group values} $shifts {
+    puts [format "views: %-12s %4d tables shifted by %+.1f to %+.1f ps" $group [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 puts "views: $::env(CORNER) view written to $::env(LIB_FILE)"
 
 # The view's clock tree paths give only the earliest and latest register, and the earliest is a clock gate well ahead
@@ -64,3 +79,11 @@ if {$direct_sinks <= 16} {
     close $channel
     puts [format "views: mean clock arrival at %d register clock pins %.1f ps, in %s" $count [expr {$sum / $count}] $clock_file]
 }
+
+# The parent drives the view's pins, so the level's own port times with sign-off's derates and drivers go beside the
+# view, for the harness that sets the arcs at those slews.
+foreach command [concat [sdc_commands $::env(LEVEL_SDC_FILES) set_timing_derate] \
+    [sdc_commands $::env(LEVEL_SDC_FILES) set_driving_cell]] {
+    eval $command
+}
+write_times $::env(PORTS_FILE) [port_times {core_clk *}]
