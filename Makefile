@@ -8,6 +8,7 @@ include flow/bank/bank.mk
 -include flow/handoff/handoff.mk
 -include model/model.mk
 include flow/checks/checks.mk
+include flow/checks/views_check.mk
 
 SIGNOFF ?= signoff
 # extra options of the whole sign-off runs, such as --record or --release, and their parallel jobs
@@ -130,7 +131,8 @@ signoff: macros
 	$(SIGNOFF) run signoff/lsq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_top || status=1; \
 	$(MAKE) -k flat-timing port-groups targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
 	    scan-shift-lsq_bank scan-shift-lsq_top reset-x equiv-lsq_bank equiv-lsq_top \
-	    scan-enable-lsq_bank scan-enable-lsq_top scan-enable-flat || status=1; \
+	    scan-enable-lsq_bank scan-enable-lsq_top scan-enable-flat view-check-lsq_bank view-check-lsq_top view-check-fails \
+	    || status=1; \
 	exit $$status
 
 # what CI runs: the sources' checks beside the layout of both levels, then the checks of the layouts

@@ -176,11 +176,13 @@ $(HANDOFF_DIR)/%.sdc:
 	mkdir -p $(@D)
 	cat $^ > $@
 
-# Manifest entries are NAME=SOURCE or NAME=SOURCE,SCRIPT, with + between several sources.
+# Manifest entries are NAME=SOURCE or NAME=SOURCE,SCRIPT, with + between several sources or scripts.
+view_scripts     := flow/views/timing_model.tcl+flow/views/arcs.tcl+flow/views/close_arcs.tcl
+top_view_scripts := flow/handoff/timing_model.tcl+flow/views/arcs.tcl+flow/views/close_arcs.tcl
 bank_handoff_files := \
     lsq_bank.odb=$(BANK_ECO_DB) lsq_bank.def=$(BANK_FINAL_DIR)/lsq_bank.def lsq_bank.gds=$(BANK_FINAL_DIR)/lsq_bank.gds \
     lsq_bank.lef=$(BANK_ECO_DB),flow/views/abstract.tcl \
-    $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).lib=$(BANK_ECO_DB),flow/views/timing_model.tcl) \
+    $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).lib=$(BANK_ECO_DB)+$(BANK_FINAL_DIR)/lsq_bank.spef,$(view_scripts)) \
     $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).clock=$(BANK_ECO_DB),flow/views/timing_model.tcl) \
     $(foreach name,lsq_bank.v lsq_bank.pg.v,$(name)=$(BANK_ECO_DB),flow/handoff/netlist.tcl) \
     $(foreach corner,$(HANDOFF_CORNERS),lsq_bank_$(corner).spef=$(BANK_FINAL_DIR)/lsq_bank.def,flow/common/extract.tcl) \
@@ -191,7 +193,7 @@ bank_handoff_files := \
 top_handoff_files := \
     lsq_top.odb=$(TOP_ECO_DB) lsq_top.def=$(TOP_FINAL_DIR)/lsq_top.def lsq_top.gds=$(TOP_FINAL_DIR)/lsq_top.gds \
     lsq_top.lef=$(TOP_ECO_DB),flow/handoff/abstract.tcl \
-    $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).lib=$(TOP_ECO_DB)+$(BANK_VIEW_DIR)/lsq_bank_$(corner).lib,flow/handoff/timing_model.tcl) \
+    $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).lib=$(TOP_ECO_DB)+$(TOP_FINAL_DIR)/lsq_top.spef+$(BANK_VIEW_DIR)/lsq_bank_$(corner).lib,$(top_view_scripts)) \
     $(foreach name,lsq_top.v lsq_top.pg.v,$(name)=$(TOP_ECO_DB),flow/handoff/netlist.tcl) \
     $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).spef=$(TOP_FINAL_DIR)/lsq_top.def,flow/common/extract.tcl) \
     lsq_top_func.sdc=$(TOP_SDC)+$(TOP_FUNC_SDC) lsq_top_shift.sdc=$(TOP_SHIFT_SDC)

@@ -42,7 +42,7 @@ foreach entry $entries {
     lassign [split $source ,] from script
     set from [join [split $from +] " and "]
     if {$script ne ""} {
-        append from " by $script"
+        append from " by [join [split $script +] { and }]"
     }
     lappend lines [format "%-32s %-32s %s" $name $sum $from]
     lappend listed $name
