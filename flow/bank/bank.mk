@@ -77,7 +77,8 @@ $(BANK_DIR)/2_1_global_scan.odb: $(BANK_DIR)/2_1_global_scan.sum
 
 # timing-driven global placement, repair, legal placement
 $(BANK_DIR)/2_place.sum: $(BANK_DIR)/2_1_global_scan.odb FORCE
-	$(call content_sum,$(BANK_DIR)/2_1_global_scan.odb $(BANK_FLOW) flow/bank/place.tcl flow/common/report.tcl,)
+	$(call content_sum,$(BANK_DIR)/2_1_global_scan.odb $(BANK_FLOW) flow/bank/place.tcl flow/common/spares.tcl \
+	    flow/common/report.tcl,)
 
 $(BANK_DIR)/2_place.odb: $(BANK_DIR)/2_place.sum
 	@echo "placement: log in $(BANK_DIR)/2_place.log"

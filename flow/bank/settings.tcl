@@ -38,6 +38,32 @@ set clock_layers     M4-M6
 # placement
 set place_density    0.68
 
+# Spare cells: a cluster at each point of a grid over the standard-cell area, west of the
+# macro column. Gates take the design's RVT, flops the LVT of its own registers. The kit
+# has no MUX2, so AO22 with a spare inverter on the select serves as one.
+set spare_grid       {3 3}
+set spare_cells {
+    sdff  SDFHx1_ASAP7_75t_L  4
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2  NOR2x1_ASAP7_75t_R  2
+    and2  AND2x2_ASAP7_75t_R  2
+    or2   OR2x2_ASAP7_75t_R   2
+    xor2  XOR2x2_ASAP7_75t_R  2
+    aoi21 AOI21x1_ASAP7_75t_R 2
+    aoi22 AOI22x1_ASAP7_75t_R 2
+    oai21 OAI21x1_ASAP7_75t_R 2
+    oai22 OAI22x1_ASAP7_75t_R 2
+    ao22  AO22x1_ASAP7_75t_R  2
+    inv2  INVx2_ASAP7_75t_R   2
+    inv4  INVx4_ASAP7_75t_R   2
+    buf2  BUFx2_ASAP7_75t_R   2
+    buf4  BUFx4_ASAP7_75t_R   2
+}
+set spare_tie        TIELOx1_ASAP7_75t_R
+set spare_tie_inputs 40
+# every spare lies within this distance (um) of its cluster's centre
+set spare_radius     6.0
+
 # clock tree
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer  BUFx12f_ASAP7_75t_L

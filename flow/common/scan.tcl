@@ -84,7 +84,7 @@ proc scan_output_net {port buffer_master} {
     return $buffer
 }
 
-# Flops are cut into equal chains by vertical strips. Each chain climbs the left half
+# Flops are cut into equal chains by vertical strips. Spare flops stay off the chains. Each chain climbs the left half
 # of its strip and comes back down the right half, row band by row band, so that it
 # starts and ends at the south edge where its ports are.
 proc stitch_scan_chains {chains in_port out_port buffer_master band_height} {
@@ -94,7 +94,7 @@ proc stitch_scan_chains {chains in_port out_port buffer_master band_height} {
     set flops {}
     foreach inst [$block getInsts] {
         set si [$inst findITerm SI]
-        if {$si eq "NULL"} {
+        if {$si eq "NULL" || [string match spare_* [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -171,7 +171,7 @@ proc restitch_scan_chains_by_clock {chains in_port out_port band_height} {
     set band [expr {round($band_height * $dbu)}]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SI] eq "NULL"} {
+        if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -248,7 +248,7 @@ proc remove_unread_buffers {} {
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
                 continue
             }
             foreach iterm [$inst getITerms] {

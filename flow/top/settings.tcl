@@ -55,6 +55,35 @@ set place_padding     1
 # West and East port registers stay within this distance of their end of the spine
 set port_region_depth 20.0
 
+# Spare cells: a cluster on the spine beside each unit, clocked like most of the unit's
+# registers. Gates take the design's RVT, flops the LVT of its own registers. The kit has
+# no MUX2, so AO22 with a spare inverter on the select serves as one.
+set spare_units       {u_steer u_fence_tracker u_drain_seq u_return u_ring_node}
+set spare_cells {
+    sdff  SDFHx1_ASAP7_75t_L  6
+    nand2 NAND2x1_ASAP7_75t_R 4
+    nor2  NOR2x1_ASAP7_75t_R  4
+    and2  AND2x2_ASAP7_75t_R  4
+    or2   OR2x2_ASAP7_75t_R   4
+    xor2  XOR2x2_ASAP7_75t_R  4
+    aoi21 AOI21x1_ASAP7_75t_R 4
+    aoi22 AOI22x1_ASAP7_75t_R 4
+    oai21 OAI21x1_ASAP7_75t_R 4
+    oai22 OAI22x1_ASAP7_75t_R 4
+    ao22  AO22x1_ASAP7_75t_R  4
+    inv2  INVx2_ASAP7_75t_R   4
+    inv4  INVx4_ASAP7_75t_R   4
+    buf2  BUFx2_ASAP7_75t_R   4
+    buf4  BUFx4_ASAP7_75t_R   4
+}
+set spare_tie         TIELOx1_ASAP7_75t_R
+set spare_tie_inputs  40
+# every spare lies within this distance (um) of its cluster's centre
+set spare_radius      8.0
+# clusters keep this far (um) from the banks' halos and from each other
+set spare_clearance   3.0
+set spare_spacing     14.0
+
 # clock tree: trunk from the North pin to one tap per bank column, register trees below
 set clock_port        core_clk
 set trunk_buffer      BUFx12f_ASAP7_75t_L

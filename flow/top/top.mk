@@ -96,7 +96,7 @@ $(TOP_DIR)/2_1_global_scan.odb: $(TOP_DIR)/2_1_global_scan.sum
 # timing-driven global placement, repair, legal placement
 $(TOP_DIR)/2_place.sum: $(TOP_DIR)/2_1_global_scan.odb FORCE
 	$(call content_sum,$(TOP_DIR)/2_1_global_scan.odb $(TOP_FLOW) \
-	    flow/top/place.tcl flow/top/report.tcl flow/common/report.tcl,)
+	    flow/top/place.tcl flow/common/spares.tcl flow/top/report.tcl flow/common/report.tcl,)
 
 $(TOP_DIR)/2_place.odb: $(TOP_DIR)/2_place.sum
 	$(top_layout_env) IN_DB=$(TOP_DIR)/2_1_global_scan.odb OUT_DB=$@ \
