@@ -1,8 +1,9 @@
 # Project checks: scan shift through the laid-out levels, reset from an unknown state,
-# equivalence of each level's last netlist to its RTL
+# equivalence of each level's last netlist to its RTL, spare cells of each final level
 #
 #   make scan-shift-lsq_bank | scan-shift-lsq_top | reset-x | equiv-lsq_bank | equiv-lsq_top
 #   make scan-enable-lsq_bank | scan-enable-lsq_top | scan-enable-flat    on the sign-off runs in SIGNOFF_OUT
+#   make spares-lsq_bank | spares-lsq_top
 #   make checks-bad-inputs    every check on a bad input, which it must fail
 #
 # The checks take the layouts as they stand and never rebuild them: run the flow first.
@@ -195,9 +196,37 @@ scan-enable-fails: $(SCAN_ENABLE_DIR)/bad/lsq_bank_shift_held.sdc $(CHECK_DIR)/l
 $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner) scan-enable-lsq_top-$(corner) scan-enable-flat-$(corner)) \
 scan-enable-fails: THREADS = $(CHECK_THREADS)
 
-checks-bad-inputs: scan-shift-lsq_bank-fails reset-x-fails equiv-lsq_bank-fails
+# Spare cells of each final level: where each cluster lies, what it holds, and that every
+# spare is in place, of its planned cell, tied at its inputs, open at its outputs and off the chains.
+# $(call spare_check,DEF,SETTINGS,MACRO_LEFS,LOG)
+spare_check = test -f $(1) || { echo "spares: no layout $(1)"; exit 1; }; \
+    DEF_FILE=$(1) SETTINGS=$(2) MACRO_LEFS="$(3)" TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
+    $(call view,flow/checks/spares.tcl,$(4)); status=$$?; \
+    grep '^FAIL ' $(4) | head -20; sed -n '/^cluster /,/^spares: [0-9]/p' $(4); grep -E '^spares: (PASS|FAIL)' $(4); \
+    grep -q '^spares: PASS' $(4) && [ $$status -eq 0 ]
+
+spares-lsq_bank:
+	@$(call spare_check,$(BANK_FINAL_DIR)/lsq_bank.def,flow/bank/settings.tcl,$(MACRO_LEFS),$(BANK_DIR)/reports/spares.log)
+
+spares-lsq_top:
+	@$(call spare_check,$(TOP_FINAL_DIR)/lsq_top.def,flow/top/settings.tcl,$(MACRO_LEFS) $(BANK_LEF),$(TOP_DIR)/reports/spares.log)
+
+# The bank's final DEF with the first input of one spare NAND moved onto the scan enable.
+spares-check-fails:
+	test -f $(BANK_FINAL_DIR)/lsq_bank.def || { echo "spares: no layout $(BANK_FINAL_DIR)/lsq_bank.def"; exit 1; }
+	mkdir -p $(CHECK_DIR)/bad
+	awk '/^NETS / { inside = 1 } /^END NETS/ { inside = 0 } \
+	    inside && sub(/ \( spare_c0_nand2_1 A \)/, "") { moved++ } \
+	    inside && sub(/^ *- scan_en \(/, "    - scan_en ( spare_c0_nand2_1 A ) (") { moved++ } \
+	    { print } END { exit moved != 2 }' $(BANK_FINAL_DIR)/lsq_bank.def > $(CHECK_DIR)/bad/lsq_bank_spare_input.def
+	if $(call spare_check,$(CHECK_DIR)/bad/lsq_bank_spare_input.def,flow/bank/settings.tcl,$(MACRO_LEFS), \
+	    $(CHECK_DIR)/bad/spares.log); then echo "the spare check passed a spare input on scan_en"; exit 1; fi
+	grep -q '^FAIL spare_c0_nand2_1/A is on scan_en' $(CHECK_DIR)/bad/spares.log
+	@echo "the spare check failed on the moved spare input, as it must"
+
+checks-bad-inputs: scan-shift-lsq_bank-fails reset-x-fails equiv-lsq_bank-fails spares-check-fails
 
 .PHONY: scan-shift-lsq_bank scan-shift-lsq_top scan-shift-lsq_bank-fails reset-x reset-x-lsq_top reset-x-lsq_bank \
     reset-x-fails equiv-lsq_bank equiv-lsq_top equiv-lsq_bank-fails checks-bad-inputs scan-enable scan-enable-lsq_bank \
-    scan-enable-lsq_top scan-enable-flat scan-enable-fails \
+    scan-enable-lsq_top scan-enable-flat scan-enable-fails spares-lsq_bank spares-lsq_top spares-check-fails \
     $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner) scan-enable-lsq_top-$(corner) scan-enable-flat-$(corner))

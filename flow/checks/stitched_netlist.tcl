@@ -73,14 +73,20 @@ proc output_net {inst pin} {
     return [$iterm getNet]
 }
 
-# chains, by their input port
+# chains, by their input port. Spare flops stay off the chains and are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
-set chain_lines [list "scan_flops $scan_flops"]
+set chain_lines [list "scan_flops $scan_flops" "spare_flops $spare_flops"]
 set chain_inputs {}
 foreach bterm [$block getBTerms] {
     if {[regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$bterm getName] - chain]} {
@@ -135,7 +141,8 @@ lappend chain_lines "chained $chained"
 set channel [open $::env(CHAINS_OUT) w]
 puts $channel [join $chain_lines \n]
 close $channel
-puts "chains: [llength $chain_lines] lines in $::env(CHAINS_OUT), $chained of $scan_flops scan flops chained"
+puts "chains: [llength $chain_lines] lines in $::env(CHAINS_OUT), $chained of $scan_flops scan flops chained,\
+    $spare_flops spare flops"
 
 # fill, decap and tap cells carry no logic
 set physical {}
