@@ -132,7 +132,7 @@ signoff: macros
 	$(MAKE) -k flat-timing port-groups targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
 	    scan-shift-lsq_bank scan-shift-lsq_top reset-x equiv-lsq_bank equiv-lsq_top \
 	    scan-enable-lsq_bank scan-enable-lsq_top scan-enable-flat view-check-lsq_bank view-check-lsq_top view-check-fails \
-	    || status=1; \
+	    spares-lsq_bank spares-lsq_top || status=1; \
 	exit $$status
 
 # what CI runs: the sources' checks beside the layout of both levels, then the checks of the layouts
@@ -147,7 +147,8 @@ ci-layout:
 	$(MAKE) top-route top-picture top-final-picture
 
 ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
-    equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x checks-fail checks-bad-inputs
+    equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x spares-lsq_bank spares-lsq_top \
+    checks-fail checks-bad-inputs
 
 .PHONY: signoff bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails slvt-check-fails closure-check-fails flat-timing \
     port-groups \
