@@ -206,7 +206,8 @@ Sign-off findings
 -----------------
 
 These came from the whole sign-off runs and the closure pass after the RTL freeze (runs/). Cover names the check or
-run that shows the fix. In the release run (runs/release.rst) every cover of S1 to S9 passed; S10 and S11 stay open.
+run that shows the fix. In the release 1.0 run (runs/release.rst) every cover of S1 to S9 passed. In the release
+1.1 run they passed again, and S10 closed on the view check (H1); S11 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -278,14 +279,78 @@ run that shows the fix. In the release run (runs/release.rst) every cover of S1 
      - The top's Liberty views for integration differ from sign-off by up to 81 ps on input setup and 71 ps on input
        hold, the views being optimistic.
      - moderate
-     - None in the views; doc/integration.rst gives the margins to add or asks for flat timing.
-     - runs/handoff.rst
+     - Closed with H1. The 1.0 figures came mostly from a comparison that mis-applied the reference pin's arrival;
+       the views' real faults were the router's extraction and the lumped pin load, both fixed under H1.
+     - the view check (``make view-check-lsq_bank view-check-lsq_top``; runs/handoff.rst)
    * - S11
      - The interface gives no bound on how long loads stay held once an ordering record's conditions are met at the
        ports (45 replays of the random run fall in that window).
      - minor
      - Open. The bench allows 12 cycles.
      - ``test=random``
+
+Release 1.0 hand-off findings
+-----------------------------
+
+These came from reading release 1.0 as chip integration reads a hard block it places 96 times. The state column
+gives the release 1.1 run (runs/release.rst) that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - H1
+     - The Liberty views were reported optimistic at the inputs against sign-off: the top's by up to 81 ps on input
+       setup and 71 ps on input hold at SS, the bank's by up to 34 ps, on run-11 views.
+     - serious
+     - The views read sign-off's extraction, and each port's arcs are set from the level's own derated timing and then
+       again at the SDC drivers' slews. A check compares every port's slack through the view with sign-off's on the
+       final layouts and fails above 1 ps optimistic.
+     - ``make view-check-lsq_bank view-check-lsq_top`` in ``make signoff``; ``make view-check-fails``
+     - closed: passed in the 1.1 release run, every port within +0.3 ps optimistic
+   * - H2
+     - ``scan_en`` and ``test_mode`` were held by case analysis in both modes, so no path from ``scan_en`` to the
+       scan-mux selects was timed at either level.
+     - moderate
+     - The shift mode leaves ``scan_en`` free with the tester's 2 ns at the pin; a check reports the scan-enable tree
+       and the worst slack of its paths.
+     - sign-off's shift mode at both levels; ``make scan-enable-lsq_bank scan-enable-lsq_top scan-enable-flat``;
+       ``make scan-enable-fails`` (runs/scan_enable.rst)
+     - closed: passed in the 1.1 release run, setup over 5.9 ns, hold at least 49.0 ps
+   * - H3
+     - Neither level had spare cells, so a functional fix after tape-out would need every layer again.
+     - moderate
+     - Nine clusters of 34 spares in each bank and one of 66 beside each top unit, inputs tied, outputs open, flops on
+       a nearby clock leaf and off the chains (doc/plan.rst, Spare cells).
+     - ``make spares-lsq_bank spares-lsq_top``; ``make spares-check-fails``; the whole sign-off of both levels
+       (runs/spares.rst)
+     - closed: 306 and 330 spares, both levels signed off with them in the 1.1 release run
+   * - H4
+     - The delivered parasitics were the router's extraction and were never compared with sign-off's.
+     - minor
+     - The hand-off delivers sign-off's extraction of the final DEF; a comparison per net and on the worst 100
+       paths fails above 5%.
+     - ``make handoff-parasitics``; ``make handoff-parasitics-fails`` (runs/handoff.rst)
+     - RESULT_H4
+   * - H5
+     - The README and the release record named a tag that the repository does not carry.
+     - minor
+     - Each release is named by its commit.
+     - README, runs/release.rst
+     - closed
+   * - H6
+     - doc/integration.rst took its layout figures from run 11 and its sign-off figures from an earlier whole run,
+       not from the release it ships with.
+     - minor
+     - Every figure there is taken from the release run of the version it describes.
+     - doc/integration.rst against runs/release.rst
+     - closed
 
 Each bench run named above passes on the frozen RTL (sign-off bench check at both levels), and the models pass
 (model/README.rst). R14 is covered by the top's IR check in its whole sign-off run (runs/).

@@ -5,8 +5,8 @@ Inshore-LSQ is a hard block, ``lsq_top``, placed once per core: eight hardened `
 of four, with the top's logic in a 44 um spine between them (Inshore-LSQ plan, Floorplan). The chip sees one
 rectangle of 422.712 x 238.680 um with its signal pins on all four edges and its supply on M9. The rules at the ports
 are in the interface specification (doc/interface.rst). This page gives what is needed to place, clock, power, test
-and time the block. Unless a run is named, the layout figures come from the run-11 top of runs/top_route.rst and the
-sign-off figures from the top's third whole run in runs/top_signoff.rst.
+and time the block. It describes release 1.1, and every figure comes from that release's run (runs/release.rst) on
+commit RELEASE_COMMIT unless another run is named.
 
 Outline and pins
 ----------------
@@ -22,17 +22,17 @@ edges, x for the North and South edges. A group marked M4 and M6 alternates betw
    * - Ports
      - Span
    * - ``sd_data``, ``sd_be``, ``res0_data``, ``res1_data``, ``res0_hit``, ``res1_hit``
-     - 97.2 to 114.2
+     - 97.2 to 132.1
    * - ``ld0_addr``, ``ld0_pc_hash``, ``ld0_dest``
-     - 110.5 to 137.2
+     - 97.6 to 128.5
    * - ``ld1_addr``, ``ld1_pc_hash``, ``ld1_dest``
-     - 114.9 to 130.5
+     - 113.6 to 135.9
    * - ``sd_valid``, ``sd_ready``, ``sd_rob_id``, ``st_*``, ``ld1_size``
-     - 117.7 to 125.9
+     - 116.3 to 140.9
    * - ``resN_valid``, ``resN_replay``, ``resN_rob_id``, ``ldN_valid``, ``ldN_ready``, ``ldN_rob_id``, ``ld0_size``
-     - 125.3 to 134.4
+     - 104.3 to 130.8
    * - ``st_acquire``, ``st_release``, ``ldN_lr``, ``ldN_acquire``
-     - 140.7 to 141.4
+     - 140.8 to 141.4
 
 .. list-table:: East: L1 (M4 and M6, y in um)
    :header-rows: 1
@@ -40,13 +40,13 @@ edges, x for the North and South edges. A group marked M4 and M6 alternates betw
    * - Ports
      - Span
    * - ``drn_addr``, ``drn_data``, ``drn_be``, ``drn_kind``, ``drn_poison``
-     - 98.3 to 136.5
+     - 98.4 to 135.2
    * - ``snp_addr``, ``snp_valid``, ``snp_ready``
-     - 102.7 to 108.8
+     - 102.4 to 109.6
    * - ``drn_valid``, ``drn_ready``
-     - 128.1 to 128.2
+     - 127.4 to 127.5
    * - ``ack_valid``, ``ack_ready``, ``ack_tag``, ``drn_tag``
-     - 132.2 to 136.1
+     - 126.9 to 132.6
 
 .. list-table:: North: reorder buffer (M7, x in um)
    :header-rows: 1
@@ -80,7 +80,7 @@ edges, x for the North and South edges. A group marked M4 and M6 alternates betw
    * - ``ring_rst_n``, ``test_mode``, ``scan_en``, ``core_rst_n``
      - 227.3 to 232.9
 
-The West and East pins sit between y = 97.2 and 141.5 um, which is the spine, so the core's execute unit and L1
+The West and East pins sit between y = 97.2 and 141.4 um, which is the spine, so the core's execute unit and L1
 should face the spine's ends. Every pin's exact place is in the LEF of the hand-off.
 
 Clocks
@@ -105,31 +105,32 @@ as their clock tree paths.
      - View's clock tree path, latest
    * - ``core_clk``
      - SS
-     - 415.9
-     - 405 to 441
-     - (runs/handoff.rst)
+     - 406.5
+     - 399 to 427
+     - 414.8
    * - ``core_clk``
      - FF
-     - 247.6
-     - 237 to 258
-     - (runs/handoff.rst)
+     - 242.5
+     - 233 to 255
+     - 255.9
    * - ``ring_clk``
      - SS
-     - 67.9
+     - 95.2
      -
-     -
+     - 95.2
    * - ``ring_clk``
      - FF
-     - 42.8
+     - 62.6
      -
-     -
+     - 64.2
 
-The mean register arrivals are the release run's (runs/release.rst), and the register spread is from
-``build/lsq_top/reports/6_eco_clock.rpt`` of the same layout. Use 416 ps at SS and 248 ps at FF as the latency of
-``core_clk`` at the pin, and 68 ps and 43 ps for ``ring_clk``. The banks' clock pins are reached 207 to 239 ps after
-the block's pin at SS, and each bank adds 187 ps of its own to the mean of its registers (the view's ``.clock`` file).
-The views' clock tree paths of run 11 are compared with sign-off in runs/handoff.rst; those of the release layout
-were not compared.
+The mean register arrivals are the release run's sign-off figures, the register spread is from
+``build/lsq_top/reports/6_eco_clock.rpt`` of the same layout, and the views' paths are those of the hand-off's
+``lsq_top_slow.lib`` and ``lsq_top_fast.lib`` at zero slew. Use 407 ps at SS and 243 ps at FF as the latency of
+``core_clk`` at the pin, and 95 ps and 63 ps for ``ring_clk``. The banks' clock pins are reached 209 to 246 ps after
+the block's pin at SS, and each bank adds 189 ps of its own to the mean of its registers (the view's ``.clock``
+file). The views carry the clock insertion inside their port arcs, which the view check holds to sign-off
+(runs/handoff.rst).
 
 Setup uncertainty is 26 ps on ``core_clk`` and 150 ps on ``ring_clk``, hold uncertainty 8 ps on both. The block's
 timing was signed off with a BUFx4 driving each input, clocks included, and 10 fF on each output.
@@ -206,10 +207,9 @@ sign-off configuration: 45 VDD and 32 VSS pads over the die. A chip bump map wit
 analysis.
 
 The specification allows 3% of static drop per rail, shared as 1% in each bank and 2% in the top, because the drops of
-the two levels add. The bank read 0.65% of its 1% and the top 1.59% (11.1 mV) of its 2% in the release run
-(runs/release.rst), so the block as a whole stays under 2.3%. Both rest on 1.5 mW
-for each register file and are estimates. The top's sign-off power is 133.7 mW over the bench's sustained workload,
-most of it in the 24 register files (runs/top_signoff.rst, third run).
+the two levels add. The bank read 0.73% of its 1% and the top 1.51% (10.5 mV) of its 2% in the release run, so the
+block as a whole stays under 2.3%. Both rest on 1.5 mW for each register file and are estimates. The top's sign-off
+power is 132.3 mW over the bench's sustained workload, 115.5 mW of it in the 24 register files.
 
 M6 tracks for the L1 buses
 --------------------------
@@ -249,9 +249,124 @@ register. ``ring_clk`` may stop during shift. The scan flops have only an invert
 from ``scan_in`` to ``scan_out``. The scan shift check (``make scan-shift-lsq_top``) lists the length and the inversion
 of every chain, which test generation needs. In functional mode hold ``scan_en`` and ``test_mode`` at 0.
 
+``scan_en`` may switch between shift and capture within one shift cycle. The shift mode times it with the tester's
+2 ns at the pin, against the mean clock arrival, like every other test input: the paths from ``scan_en`` to every
+scan-mux select and clock-gate test enable meet setup at SS and hold at FF at both levels and flat
+(runs/scan_enable.rst). ``test_mode`` is held at 1 throughout a test. The spare flops are on no chain.
+
 The test clock mux is one AO22 cell, not a glitch-free mux, and ``test_mode`` drives its select directly. Change
 ``test_mode`` only while both clocks are stopped, or while the whole block is in reset and its state does not
 matter.
+
+Spare cells
+-----------
+
+The block carries spare gates and flops for a functional fix that changes metal and vias only (Inshore-LSQ plan,
+Spare cells). Each bank copy has nine clusters of 34 cells, and the top has one cluster of 66 cells beside each of
+its five units. The tables give each cluster's centre, the median of its cells' centres, in the level's own
+coordinates, and the extent of its cells' origins. A bank's lower-row copies are mirrored (MX), so their clusters
+lie mirrored too. The figures come from ``make spares-lsq_bank`` and ``make spares-lsq_top`` on the release 1.1
+layouts.
+
+.. list-table:: Bank clusters (each holds 4 sdff, 2 each of nand2, nor2, and2, or2, xor2, aoi21, aoi22, oai21,
+   oai22, ao22, inv2, inv4, buf2 and buf4, and 2 tielo)
+   :header-rows: 1
+
+   * - Cluster
+     - Centre x (um)
+     - Centre y (um)
+     - Extent (um)
+   * - c0
+     - 15.50
+     - 16.88
+     - 4.5 x 1.6
+   * - c1
+     - 44.17
+     - 16.88
+     - 4.3 x 2.2
+   * - c2
+     - 72.47
+     - 16.88
+     - 4.9 x 1.6
+   * - c3
+     - 15.50
+     - 48.20
+     - 4.6 x 1.9
+   * - c4
+     - 44.01
+     - 48.20
+     - 4.1 x 1.4
+   * - c5
+     - 72.68
+     - 48.20
+     - 4.2 x 2.2
+   * - c6
+     - 15.61
+     - 79.52
+     - 4.3 x 1.6
+   * - c7
+     - 43.90
+     - 79.52
+     - 4.8 x 1.9
+   * - c8
+     - 72.47
+     - 79.78
+     - 4.7 x 1.4
+
+.. list-table:: Top clusters (each holds 6 sdff, 4 each of nand2, nor2, and2, or2, xor2, aoi21, aoi22, oai21,
+   oai22, ao22, inv2, inv4, buf2 and buf4, and 4 tielo)
+   :header-rows: 1
+
+   * - Cluster
+     - Beside
+     - Centre x (um)
+     - Centre y (um)
+     - Extent (um)
+     - Flop clock
+   * - steer
+     - ``u_steer``
+     - 30.67
+     - 112.45
+     - 4.5 x 2.7
+     - ``core_clk``
+   * - return
+     - ``u_return``
+     - 118.12
+     - 111.11
+     - 5.3 x 3.5
+     - ``core_clk``
+   * - fence_tracker
+     - ``u_fence_tracker``
+     - 139.64
+     - 126.22
+     - 5.3 x 3.5
+     - ``core_clk``
+   * - ring_node
+     - ``u_ring_node``
+     - 210.41
+     - 105.17
+     - 4.4 x 2.7
+     - ``ring_clk`` (ring node clock mux)
+   * - drain_seq
+     - ``u_drain_seq``
+     - 271.75
+     - 112.72
+     - 5.2 x 3.2
+     - ``core_clk``
+
+An ECO that uses spares works on the final database of its level. It picks spares of the nearest cluster, clears
+dont_touch on the gates it takes, disconnects their inputs from the tie nets and connects them to the fix's nets,
+connects their outputs, and routes the changed nets again on the existing placement (global routing in incremental
+mode, the old wires of each changed net removed, then detailed routing). A tie cell whose loads are all taken can
+stay in place. For a new register, take a spare flop and a spare AND2 of the same cluster: the AND2 joins the
+data with the unit's synchronous reset, as synthesis builds every reset register of the design. The flop is
+already on a clock leaf, so only its D and QN are wired, and its SI and SE stay tied, which leaves it off the scan
+chains. Every spare flop has only an inverted output (QN), so a fix may need a spare inverter as well. An ECO that
+needs a MUX2 uses an AO22 with a spare inverter on the select.
+
+After such an ECO, the level's equivalence, timing and layout checks run again on the new database, and
+``make spares-lsq_bank`` or ``make spares-lsq_top`` will report the used spares as connected. Those must then be
+taken out of the level's spare settings, so that the check describes what is left.
 
 Hand-off views
 --------------
@@ -285,22 +400,26 @@ the register file's views that it writes, and the rebank note (doc/rebank.rst).
      - gate-level simulation, LVS (with supplies), flat timing
      -
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
-     - flat timing with the netlist
+     - flat timing with the netlist; sign-off's own extraction of the final layout (runs/handoff.rst)
      - SS, FF, TT (the same RC, since the kit has one set)
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the block's own timing, as signed off
      - func, shift
 
-The top's views are written in the functional mode, with ``scan_en`` and ``test_mode`` at 0, so they hold no shift
-paths, and the bank's are written with ``scan_en`` free. The top's LEF closes M1 to M7 over the whole block, except a strip as deep as the pins along each edge that carries
+The top's LEF closes M1 to M7 over the whole block, except a strip as deep as the pins along each edge that carries
 pins on that layer and the M6 bands above. M8 is closed where the mesh straps lie, and M9 carries only the supply
 pins. The bank's LEF is the one the top is built on.
 
-The views' input constraints are optimistic against sign-off, because a setup or hold constraint takes no derate
-while sign-off derates the clock insertion behind it by 5%. At the top's inputs the gap is 58 to 81 ps at SS and 31
-to 47 ps at FF, on setup and on hold alike, and the outputs agree within 15 ps (runs/handoff.rst). When timing the
-chip with the views, take that gap as extra margin at the block's inputs. For hold at FF, the block's own input
-hold is as little as 10.6 ps at sign-off. The delivered netlist and parasitics allow a flat analysis instead.
+The views are written in the functional mode and judged against the functional sign-off. At every port they agree
+with it within 1 ps, so the chip can take them as they are, with no margin of its own at the block's ports.
+
+The top's views hold ``scan_en`` and ``test_mode`` at 0. In shift, ``test_mode`` moves the ring node onto
+``core_clk`` and ``scan_en`` switches every chain, and neither is in the top's views, so they must not be used to
+time scan shift. Time the block in shift from its netlist and parasitics (``lsq_top.v`` and ``lsq_top_slow.spef``
+or ``lsq_top_fast.spef``) under ``lsq_top_shift.sdc``, with the bank's views for the eight banks, as the block's own
+sign-off does. The bank's views can be used there because they are written with ``scan_en`` free, and so hold the
+arcs of ``scan_en``, ``scan_in`` and ``scan_out``, and none of their arcs depends on the clock period. Against the
+bank's own shift-mode sign-off they agree within 0.2 ps at every port, at SS and FF.
 
 The SDC files source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets each
 budget against the mean arrival at the registers. Without it, give each ``set_input_delay`` and

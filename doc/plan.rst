@@ -368,6 +368,88 @@ as routing blockages in bands that the bank's LEF leaves open. The top keeps the
 channels and margins included, so that a bus can cross a row of banks. The top routes to M7, and only M7 crosses the
 banks, so the top's long horizontal wires stay in the spine. M8 and M9 carry power.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix after tape-out of a few dozen gates and a few flops changes
+metal and vias only. A bank holds nine clusters on a 3 x 3 grid over its standard-cell area, west of the macro column
+and its halo. The top holds one cluster on the spine beside each of its units (``u_steer``, ``u_fence_tracker``,
+``u_drain_seq``, ``u_return`` and ``u_ring_node``), at the median place of that unit's cells after global placement.
+A top cluster's centre keeps 7 um off the spine's middle line, where the clock trunk's fixed buffers stand, 7 um off
+the bank halos and 11 um off the port register regions at the spine's ends. Clusters closer than 14 um to each other
+are pushed apart along the spine. ``u_ring_clock_mux`` is one cell and gets no cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kit cell
+     - In a bank cluster
+     - In a top cluster
+   * - scan flop
+     - SDFHx1 (LVT)
+     - 4
+     - 6
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - 4 each
+   * - AND2, OR2, XOR2
+     - AND2x2, OR2x2, XOR2x2
+     - 2 each
+     - 4 each
+   * - AOI21, AOI22, OAI21, OAI22
+     - AOI21x1, AOI22x1, OAI21x1, OAI22x1
+     - 2 each
+     - 4 each
+   * - MUX2 (see below)
+     - AO22x1
+     - 2
+     - 4
+   * - inverter
+     - INVx2, INVx4
+     - 2 each
+     - 4 each
+   * - buffer
+     - BUFx2, BUFx4
+     - 2 each
+     - 4 each
+   * - tie low
+     - TIELOx1
+     - 2
+     - 4
+   * - cells
+     -
+     - 34
+     - 66
+
+That is 306 cells in a bank (0.93% of 32,853) and 330 at the top (1.05% of 31,393), as ``make spares-lsq_bank``
+and ``make spares-lsq_top`` count them on the release 1.1 layouts (runs/spares.rst). Gates and ties are RVT, the
+flavour of most of the design's logic (62% of the bank's and 67% of the top's synthesized cells), and the flops are the LVT scan flop
+that every register of the design uses. The kit has no MUX2 cell. An AO22 with a spare inverter on the select
+serves as one, as the test clock mux does. The kit also has no scan flop with a reset pin. The design's registers
+take their synchronous reset through logic ahead of D (``$_SDFF_PP0_`` registers behind an AND or AO gate), so a
+spare flop with a spare AND2 on its D input makes a resettable register.
+
+Every data input of a spare (D, SI and SE of a flop included) is on a TIELOx1 of its own cluster, at most 40
+inputs to a tie cell, and every output is open. The flops' clock pins are joined to the clock before the tree is
+built: ``core_clk`` in a bank, and at the top the clock that most of the unit's registers take ahead of their
+clock gates, which is ``core_clk`` for four units and the ring node's clock mux output for ``u_ring_node``. The
+tree builder then puts each spare flop on a nearby leaf. We chose this over tied clocks because a fix that uses a
+spare flop then needs no new clock branch. A clock branch drawn in metal alone would come late or early against the
+leaf it joins, and would have to be timed and balanced by hand. The price is 36 clock pins in a bank and 30 at the
+top, each on a leaf that was built with it, and the clock power of flops that hold a constant.
+
+Spares are named ``spare_CLUSTER_KIND_N``, for example ``spare_c4_nand2_2`` in a bank or ``spare_drain_seq_sdff_5``
+at the top. The tie nets are ``spare_CLUSTER_low_N``. They are inserted after global placement and legalized with
+the other cells, then fixed (FIRM), so that no later placement, repair, fill or ECO stage moves them. Gates, ties and
+tie nets are dont_touch, so no repair resizes or removes them. The flops stay free of dont_touch because the tree
+builder must connect their clock pins. Nothing in the flow resizes them, because their D is tied and their output
+open, so no timing path runs through them. Scan stitching, both after global placement and again by clock leaf
+after the tree, leaves them off the chains. ``make spares-lsq_bank`` and ``make spares-lsq_top`` read the final
+DEF and fail on a spare that is missing, of another cell, moved out of its cluster, has an input off its cluster's
+tie cells, an output connected or sits on a chain.
+
 Clock tree
 ----------
 
@@ -409,6 +491,10 @@ Test
 Scan is full and mux-D. Each bank has 8 chains and the top 4, each level's chains within 10% of each other in length.
 The banks' 64 chains go to the top's ``scan_in[67:4]`` and ``scan_out[67:4]``. Flops are swapped to scan flops after the
 floorplan and stitched by location after a first global placement. No chain ends on a synchronizer's first stage.
+Spare flops (36 in a bank, 30 at the top) are on no chain, and the scan shift check counts them apart.
+
+In the shift mode ``scan_en`` is left free, with the tester's 2 ns budget at the pin, so that the paths from it to
+every scan-mux select are timed at SS and FF at both levels (runs/scan_enable.rst). ``test_mode`` stays held at 1.
 
 Sign-off levels
 ---------------

@@ -1,5 +1,208 @@
+Releases
+========
+
+A release is named by its commit. Its release run is one ``make signoff`` on a clean clone of that commit with an
+empty build folder, on the project's machine, followed by ``signoff run --release`` at each level on the same layouts
+and ``make handoff`` on the same checkout.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ace5b9a. It differs from 1.0 in four ways, each fixed at its cause (doc/design_review.rst, rows
+H1 to H6):
+
+* spare cells at both levels, nine clusters of 34 in each bank and one of 66 beside each top unit (runs/spares.rst);
+* the shift mode times ``scan_en``, free under the tester's 2 ns budget (runs/scan_enable.rst);
+* each level's Liberty views read sign-off's extraction and take their port arcs from the level's own derated
+  timing, and a check holds them to sign-off port by port (runs/handoff.rst);
+* the hand-off delivers sign-off's extraction as each level's parasitics (runs/handoff.rst).
+
+The RTL, the limits and the outline are those of 1.0. The top was built and signed off on the corrected bank views.
+
+The run
+~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 THREADS=8`` ran on a clean clone of ace5b9a with an empty build
+folder, from 03:40 to 05:24 (1 h 43 min), with CI's clean clone and other runs beside it for part of the
+time. It rebuilt both levels from the committed files to GDS, ran the whole sign-off of the bank and then of the top,
+and then the project's own checks on those layouts. The rebuilt layouts are the same to the byte as those of the
+pre-release check in the project's folder (both final DEFs and the bank's views), on which the same checks had
+passed before.
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lsq_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every check of both runs passed (the list is in each run's report.json); the drc check judged no marker, on 36 of the
+bank's 100 windows and 207 of the top's 1,032. The die_area_um2 goals of the limits were in force (goals: 1 of 1 and
+7 of 7). The record check wrote the figures into runs/signoff.csv, committed from this run. The lock check is not
+applicable in a clone outside the project's folder; ``signoff run --only lock`` passes at both levels in the
+project's folder. Global routing ended without overflow at both levels, after the first route and after repair.
+signoff/pending is empty.
+
+RELEASE_RUNS
+
+Figures (1.1)
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lsq_bank 1.1
+     - lsq_bank 1.0
+     - lsq_top 1.1
+     - lsq_top 1.0
+   * - Setup, SS, functional
+     - +23.1 ps
+     - +37.5 ps
+     - +29.2 ps
+     - +34.8 ps
+   * - Hold, FF, functional
+     - +11.1 ps
+     - +9.9 ps
+     - +7.3 ps
+     - +12.4 ps
+   * - Hold, FF, shift
+     - +11.1 ps
+     - +9.9 ps
+     - +6.8 ps
+     - +7.2 ps
+   * - Setup, SS, shift (``scan_en`` now timed)
+     - +6,785.5 ps
+     - +7,459.4 ps
+     - +5,988.1 ps
+     - +7,216.5 ps
+   * - Power (TT)
+     - 14.43 mW
+     - 14.26 mW
+     - 132.28 mW
+     - 131.45 mW
+   * - Static IR drop
+     - 0.73% (share 1%)
+     - 0.65%
+     - 1.51% (share 2%)
+     - 1.59%
+   * - Cells, synthesized and routed
+     - 26,959 and 32,853
+     - 26,959 and 32,041
+     - 18,236 and 31,393
+     - 18,262 and 30,703
+   * - Spare cells
+     - 306 (0.93%)
+     - none
+     - 330 (1.05%)
+     - none
+   * - SLVT share
+     - 9.1%
+     - 14.3%
+     - 18.2%
+     - 21.7%
+   * - Die area
+     - 9,239 um2
+     - 9,239 um2
+     - 100,893 um2
+     - 100,893 um2
+   * - Mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - Line and branch coverage
+     - 100%
+     - 100%
+     - 100%
+     - 100%
+
+The figures that dropped from 1.0, and why:
+
+* Bank setup, 37.5 to 23.1 ps. The bank's flow is that of 1.0 but for the spares. Placing the nine clusters after
+  global placement moved the legalized cells around them, and their 36 flops joined the clock tree, so the tree, the
+  scan links and the repairs came out differently. The worst path is now the input ``ld_sel[1]`` into
+  ``load_valid_q`` within its 560 ps budget.
+* Top setup, 34.8 to 29.2 ps, and top hold at FF, 12.4 to 7.3 ps (functional) and 7.2 to 6.8 ps (shift). The top
+  was rebuilt with its spares on the corrected bank views. The worst setup path is inside the fence tracker
+  (``g_entry[2].rob_id_q[0]`` to ``g_entry[1].offset_q[1]``), and the worst hold path is the scan input
+  ``scan_in[2]`` into its first flop, which the ECO repairs to 8 ps in its own extraction. The same top with spares
+  on the 1.0 view style had +44.7 ps of setup (runs/spares.rst), so the setup drop came with the layout built on the
+  corrected views, not from the views' accuracy: the view check holds them within 1 ps of the bank's sign-off.
+* Shift setup at both levels: ``scan_en`` is now timed, and its paths through the scan-enable tree (up to 1.33 ns at
+  the top) are the worst. They keep over 5.9 ns.
+* Flat setup, 33.8 to 18.5 ps, and flat hold at FF, 6.2 to 4.9 ps (below): the same layouts' changes seen flat.
+
+Project checks (1.1)
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` then ran the project's own checks on the signed-off layouts and netlists; every one passed:
+
+.. code-block:: text
+
+   flat timing: PASS flat func SS setup 18.5 ps (8 banks)
+   flat timing: PASS flat func FF hold 4.9 ps (8 banks)
+   flat timing: PASS flat shift SS setup 5990.5 ps (8 banks)
+   flat timing: PASS flat shift FF hold 4.5 ps (8 banks)
+   flat timing: PASS top alone func SS setup 21.7 ps (8 banks)
+   flat timing: PASS top alone func FF hold 7.2 ps (8 banks)
+   targets: 0 failed (bank: SLVT 9.1% of 32853 cells, 8 chains of 671; top: SLVT 18.2% of 31393 cells, 4 chains of 1184 to 1185)
+   closure: 0 failed (router_violations 0 at both levels)
+   scan shift: PASS, 8 chains, 5368 scan flops
+   scan shift: PASS, 68 chains, 47681 scan flops
+   reset from unknown: 2463 output checks known after reset (2 results, 1 drains, 3 ring bytes)
+   reset from unknown: 280 output checks known after reset
+   equivalence: lsq_bank, exit 0 after 18 s
+   equivalence: lsq_top, exit 0 after 9 s
+   scan enable: PASS lsq_bank shift SS setup 6787.5 ps, hold 116.2 ps
+   scan enable: PASS lsq_bank shift FF setup 7235.7 ps, hold 49.0 ps
+   scan enable: PASS lsq_top shift SS setup 5988.4 ps, hold 114.9 ps
+   scan enable: PASS lsq_top shift FF setup 6850.4 ps, hold 51.8 ps
+   scan enable: PASS flat shift SS setup 5990.5 ps, hold 109.2 ps
+   scan enable: PASS flat shift FF setup 6851.8 ps, hold 49.1 ps
+   view check: lsq_bank func SS PASS   (worst optimistic +0.3 ps at res_data[7], output setup)
+   view check: lsq_bank func FF PASS   (worst optimistic +0.3 ps at drs_slot[1], output setup)
+   view check: lsq_top func SS PASS    (worst optimistic +0.3 ps at scan_out[48], output hold; most pessimistic -11.1 ps at ring_out_ready)
+   view check: lsq_top func FF PASS    (worst optimistic +0.1 ps; most pessimistic -5.5 ps at ring_out_ready)
+   view check: lsq_bank func SS FAIL input hold: cfg_forward_disable is 4.9 ps optimistic   (view-check-fails, as it must)
+   spares: 306 of 306 planned in 9 clusters, 0.93% of 32853 cells; PASS
+   spares: 330 of 330 planned in 5 clusters, 1.05% of 31393 cells; PASS
+
+The port groups, flat and for the top alone on the corrected bank views, in ps at SS (``make port-groups``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Inputs setup, flat
+     - Inputs setup, top alone
+     - Outputs setup, flat
+     - Outputs setup, top alone
+   * - West
+     - 150.9
+     - 146.9
+     - 168.3
+     - 172.5
+   * - North
+     - 80.5
+     - 76.5
+     - 73.9
+     - 82.8
+   * - East
+     - 48.2
+     - 44.2
+     - 81.8
+     - 86.0
+   * - ring
+     - 2,412.8
+     - 2,412.8
+     - 2,665.2
+     - 2,665.2
+
+The inputs agree within 4.0 ps everywhere, the flat run seeing them better. The outputs differ by 4.2 to 8.9 ps, the
+top alone seeing them better; in 1.0 that gap was up to 26.7 ps (North), on the uncorrected bank views. What is left
+comes from the two runs' port references, which the tree aligns within its 12 ps tolerance (runs/top_clock_reference.rst).
+
 Release 1.0
-===========
+-----------
 
 The release run is one ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit c50b281, with an empty build
 folder, on the project's machine with other runs beside it. It rebuilt both levels from the committed files to GDS,
@@ -7,10 +210,11 @@ ran the whole sign-off of the bank and then of the top, and then the project's o
 rebuilt bank's DEF is the same to the byte as the one of the bank's third run (runs/bank_signoff.rst). The rebuilt top's
 DEF is run 21 of runs/top_route.rst; it differs from the DEF on which the two further drc draws ran only in its
 BLOCKAGES section (the M6 bands trimmed at the channels' strap pairs by the ECO), which the GDS does not carry, so the
-draws judged the same geometry. Release 1.0 is that commit, tagged ``v1.0``.
+draws judged the same geometry. Release 1.0 is that commit, c50b281; the repository names a release by its commit and
+carries no tag.
 
-Verdicts
---------
+Verdicts (1.0)
+~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -58,8 +262,8 @@ applicable in a clone outside the project's own folder, since it compares with t
 ``signoff run --only lock`` passes at both levels in the project's folder. The die_area_um2 goals of the limits were
 in force (goals: 1 of 1 and 7 of 7).
 
-Figures
--------
+Figures (1.0)
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +305,8 @@ Figures
      - 0 (36 of 100 windows)
      - 0 (207 of 1,032 windows)
 
-Project checks on the same layouts
-----------------------------------
+Project checks on the same layouts (1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` then ran the project's own checks on the signed-off layouts and netlists; every one passed:
 
