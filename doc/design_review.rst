@@ -337,7 +337,7 @@ gives the release 1.1 run (runs/release.rst) that covers each.
      - The hand-off delivers sign-off's extraction of the final DEF; a comparison per net and on the worst 100
        paths fails above 5%.
      - ``make handoff-parasitics``; ``make handoff-parasitics-fails`` (runs/handoff.rst)
-     - RESULT_H4
+     - closed: ``make handoff-parasitics`` passed on the 1.1 release checkout, no net or path off
    * - H5
      - The README and the release record named a tag that the repository does not carry.
      - minor

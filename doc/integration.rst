@@ -6,7 +6,7 @@ of four, with the top's logic in a 44 um spine between them (Inshore-LSQ plan, F
 rectangle of 422.712 x 238.680 um with its signal pins on all four edges and its supply on M9. The rules at the ports
 are in the interface specification (doc/interface.rst). This page gives what is needed to place, clock, power, test
 and time the block. It describes release 1.1, and every figure comes from that release's run (runs/release.rst) on
-commit RELEASE_COMMIT unless another run is named.
+commit ace5b9a unless another run is named.
 
 Outline and pins
 ----------------
@@ -410,8 +410,11 @@ The top's LEF closes M1 to M7 over the whole block, except a strip as deep as th
 pins on that layer and the M6 bands above. M8 is closed where the mesh straps lie, and M9 carries only the supply
 pins. The bank's LEF is the one the top is built on.
 
-The views are written in the functional mode and judged against the functional sign-off. At every port they agree
-with it within 1 ps, so the chip can take them as they are, with no margin of its own at the block's ports.
+The views are written in the functional mode and judged against the functional sign-off, port by port, at SS and FF
+(``make view-check-lsq_bank view-check-lsq_top``). In the release run no port of either level's views was more than
+0.3 ps optimistic, and none more than 11.1 ps pessimistic (the top's ``ring_out_ready`` at SS), so the chip can take
+them as they are, with no margin of its own at the block's ports. The check holds them at the SDC's drivers (BUFx4)
+and loads (10 fF); other drivers and loads rely on the tables' slopes, which were not compared.
 
 The top's views hold ``scan_en`` and ``test_mode`` at 0. In shift, ``test_mode`` moves the ring node onto
 ``core_clk`` and ``scan_en`` switches every chain, and neither is in the top's views, so they must not be used to

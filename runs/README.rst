@@ -258,3 +258,43 @@ The record of each run is the file named in the first column.
      -
      -
      - top Liberty up to 81 ps optimistic on inputs
+   * - spares.rst
+     - b70bf38
+     - both
+     - sign-off with --only, spares in
+     - bank +23.1, top +44.7
+     - 0
+     - bank +11.1, top +10.2
+     - none
+     - not run
+     - 9,239 and 100,893 (die)
+   * - scan_enable.rst
+     - e526348
+     - both
+     - sign-off timing, shift mode, ``scan_en`` free
+     - shift setup bank +6,774.8, top +5,647.6
+     - 0
+     - +9.9 and +7.2
+     -
+     -
+     - 1.0 layouts
+   * - handoff.rst (views and parasitics)
+     - a2ea477, c9d5485
+     - both
+     - views and delivered parasitics against sign-off, 1.0 layouts
+     -
+     -
+     -
+     -
+     -
+     - views within +0.3 ps optimistic; router parasitics up to 44% off per net, now sign-off's
+   * - release.rst (release 1.1)
+     - ace5b9a
+     - both
+     - make signoff on a clean clone, whole sign-off, project checks
+     - bank +23.1, top +29.2, flat +18.5
+     - 0
+     - bank +11.1, top +6.8 (shift FF), flat +4.5
+     - none
+     - 0 judged
+     - 9,239 and 100,893 (die)

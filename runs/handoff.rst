@@ -350,6 +350,30 @@ SPEF, and the comparison fails on it, as it must:
 The run for the 1.0 router files above is the comparison's other bad input. It fails on the nets of both levels and
 on four top paths.
 
+In the release 1.1 run
+----------------------
+
+On the release's clean checkout (runs/release.rst), after its ``make signoff``, ``make handoff handoff-parasitics
+THREADS=4`` took 1 min 42 s. It wrote both folders (22 files for the bank, 14 for the top), and each manifest names
+commit ace5b9a with the one local change the recording run made, runs/signoff.csv. The delivered parasitics equal
+sign-off's at both levels:
+
+.. code-block:: text
+
+   nets: 33139 in the reference, 33139 in the candidate, 0 missing, 0 extra
+   capacitance: 0 of 33139 nets differ by more than 5%
+   resistance: 0 of 33139 nets differ by more than 5%
+   paths: 0 differ by more than 5%
+   parasitics: PASS build/handoff/lsq_bank/lsq_bank_slow.spef against build/signoff/lsq_bank/parasitics/SS.spef
+   nets: 33703 in the reference, 33703 in the candidate, 0 missing, 0 extra
+   paths: 0 differ by more than 5%
+   parasitics: PASS build/handoff/lsq_top/lsq_top_slow.spef against build/signoff/lsq_top/parasitics/SS.spef
+
+The view check ran in that ``make signoff`` on the release's layouts, the top's against the top's whole sign-off on
+the corrected bank views. No port was more than 0.3 ps optimistic at either level or corner. The most pessimistic
+ports were the top's ``ring_out_ready`` (11.1 ps at SS, 5.5 ps at FF) and, at the bank, 0.3 ps.
+
+
 Release 1.0 hand-off
 --------------------
 
