@@ -41,7 +41,17 @@ applicable in a clone outside the project's folder; ``signoff run --only lock`` 
 project's folder. Global routing ended without overflow at both levels, after the first route and after repair.
 signoff/pending is empty.
 
-RELEASE_RUNS
+Then ``signoff run signoff/NAME.toml --release -j 12`` ran at each level on the same checkout and layouts, the top
+first. Both passed, and their record checks found every figure as the recording run had written it:
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults      (42 min 31 s)
+   SIGNOFF PASS lsq_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults   (16 min 59 s)
+
+The top's record check passed 21 of 21 items and the bank's 20 of 20; the drc check drew the same windows as before
+and judged no marker. ``make handoff handoff-parasitics THREADS=4`` on the same checkout took 1 min 42 s and passed
+(runs/handoff.rst).
 
 Figures (1.1)
 ~~~~~~~~~~~~~
