@@ -140,6 +140,9 @@ The figures that dropped from 1.0, and why:
 * Shift setup at both levels: ``scan_en`` is now timed, and its paths through the scan-enable tree (up to 1.33 ns at
   the top) are the worst. They keep over 5.9 ns.
 * Flat setup, 33.8 to 18.5 ps, and flat hold at FF, 6.2 to 4.9 ps (below): the same layouts' changes seen flat.
+* Bank power, 14.26 to 14.43 mW, and the bank's IR drop, 0.65% to 0.73%: the 36 spare flops sit on the clock and
+  switch their clock pins every cycle, and the bank has 812 more cells (306 spares and the repairs around them). The
+  top's power rose by 0.83 mW for the same reason (30 spare flops on its leaves), while its drop fell to 1.51%.
 
 Project checks (1.1)
 ~~~~~~~~~~~~~~~~~~~~
