@@ -40,3 +40,24 @@ equiv_check = \
     grep -h 'Found difference for\|diagnosis: points that differ' $(1)/run.log | head -4 | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' | cut -c1-300; \
     echo "equivalence: $(2), exit $$status after $$(( $$(date +%s) - start )) s"; \
     exit $$status
+
+# Equivalence of two netlists of one level, register by register from the first cycle: for a netlist changed by hand
+# from another, whose registers carry the names of the other's.
+# $(call equiv_gates,DIR,TOP,GOLDEN,CANDIDATE,LIBS,CLOCKS,HELD_INPUTS,LAYOUT_OUTPUTS)
+EQUIV_GATES_TEMPLATE := tools/eqcheck_gates.tmpl
+
+equiv_gates = \
+    for file in $(3) $(4) $(5); do test -f $$file || { echo "equivalence: $$file is missing"; exit 1; }; done; \
+    rm -rf $(1); mkdir -p $(1)/in || exit 1; \
+    tclsh flow/checks/drop_ports.tcl $(3) $(1)/in/golden.v $(2) $(8) || exit 1; \
+    tclsh flow/checks/drop_ports.tcl $(4) $(1)/in/net.v $(2) $(8) || exit 1; \
+    sed -e "s|@TOP@|$(2)|g" -e "s|@LIBERTY@|$(call equiv_quote,$(realpath $(5)))|" \
+        -e "s|@CLOCKS@|$(call equiv_quote,$(6))|" -e "s|@CONTROL_RULE@|$(if $(word 2,$(6)),off,on)|" \
+        -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(7))))|" \
+        -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $(EQUIV_GATES_TEMPLATE) > $(1)/job.yaml || exit 1; \
+    start=$$(date +%s); \
+    ( cd $$(realpath $(1)) && $(LEC_TOOL) --config job.yaml > run.log 2>&1 ); status=$$?; \
+    grep -h -o 'Verdict: .*' $(1)/run.log | cut -c1-400; \
+    grep -h 'Found difference for\|diagnosis: points that differ' $(1)/run.log | head -4 | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' | cut -c1-300; \
+    echo "equivalence: $(2) against $(notdir $(3)), exit $$status after $$(( $$(date +%s) - start )) s"; \
+    exit $$status
