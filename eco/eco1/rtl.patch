@@ -55,22 +55,28 @@ diff -ru a/rtl/lsq_handshake.sv b/rtl/lsq_handshake.sv
  
      // source side: sample a new word each time the previous one is acknowledged
      always_ff @(posedge source_clk) begin
-@@ -44,9 +46,12 @@
+@@ -44,19 +46,22 @@
          .q   (request_synced)
      );
  
 -    // destination side
 +    // Destination side. Without DESTINATION_RESET the word and the acknowledgement run on
 +    // through a destination reset, so the last word stays valid and the handshake never stalls.
++    // The acknowledgement follows the synchronized request, which also lets an unknown
++    // power-up value clear in four-state simulation.
 +    assign destination_reset = DESTINATION_RESET && !destination_rst_n;
 +
      always_ff @(posedge destination_clk) begin
 -        if (!destination_rst_n) begin
+-            acknowledge <= 1'b0;
+-        end else if (request_synced && !acknowledge) begin
+-            acknowledge <= 1'b1;
+-        end else if (!request_synced && acknowledge) begin
 +        if (destination_reset) begin
              acknowledge <= 1'b0;
-         end else if (request_synced && !acknowledge) begin
-             acknowledge <= 1'b1;
-@@ -56,7 +61,7 @@
++        end else begin
++            acknowledge <= request_synced;
+         end
      end
  
      always_ff @(posedge destination_clk) begin
