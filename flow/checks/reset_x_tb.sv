@@ -399,7 +399,14 @@ module reset_x_tb;
 
     // Both resets start low with the clocks running; each ends at its own clock.
     initial begin
+`ifdef RESET_POWER_UP_ORDER
+        // Power-up order of a top whose core side keeps CTRL through a core reset: core_rst_n stays low
+        // until the control word cleared by the ring reset has crossed, 80 core cycles after ring_rst_n rises.
+        wait (ring_rst_n === 1'b1);
+        repeat (80) @(negedge core_clk);
+`else
         repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+`endif
         core_rst_n = 1'b1;
         @(posedge core_clk);
         core_released = 1'b1;
