@@ -8,7 +8,7 @@ const
   SQ_SIZE: 2;
   TAGS: 2;
   BARRIERS: 4;
-  TESTS: 12;
+  TESTS: 13;
   SQUASHES: 1;            -- wrong-path squashes the ROB may add per run
   INIT: OPS + REMOTE_OPS; -- source of a value read before any write
 
@@ -29,6 +29,7 @@ type
   Tag: 0..TAGS-1;
   BarrierIndex: 0..BARRIERS-1;
   BarrierCount: 0..BARRIERS;
+  TagCount: 0..TAGS;
   Seq: 0..OPS;
 
   -- store identities: core 0 op i is i, remote op j is OPS + j
@@ -135,6 +136,12 @@ var
   remote_pc: RemotePc;
   remote_value: array [RemoteId] of Source;
 
+  -- CTRL drain_single on the ring, its core-side copy, and the tags that were
+  -- busy when the copy was last set (for the check only)
+  single_ring: boolean;
+  single_core: boolean;
+  earlier_drain: array [Tag] of boolean;
+
 -- helpers
 
 function is_read(k: OpKind): boolean;
@@ -191,6 +198,14 @@ end;
 function tags_busy(): boolean;
 begin
   return exists t: Tag do tag_used[t] end;
+end;
+
+function tags_in_use(): TagCount;
+var n: TagCount;
+begin
+  n := 0;
+  for t: Tag do if tag_used[t] then n := n + 1; end; end;
+  return n;
 end;
 
 -- a load with ROB ID i waits behind an unfinished barrier whose successor set holds R
@@ -519,6 +534,7 @@ begin
   sq[e].acked := true;
   tag_used[t] := false;
   undefine tag_entry[t];
+  earlier_drain[t] := false;
 end;
 
 procedure lsq_squash(q: OpId);
@@ -603,6 +619,7 @@ begin
   case 9: return read_value[2] = INIT & remote_value[1] = INIT;
   case 10: return read_value[1] = INIT & remote_value[1] = INIT;
   case 11: return read_value[2] = INIT & remote_value[1] = INIT;
+  case 12: return false;
   else return false;
   end;
 end;
@@ -689,6 +706,10 @@ begin
     -- R3: st x; fence w,r; ld y || st y; ld x
     set_op(0, K_ST, 0); set_fence(1, false, true, true, false); set_op(2, K_LD, 1);
     set_remote(0, K_ST, 1); set_remote(1, K_LD, 0);
+  case 12:
+    -- two drains in flight: st x; st y; ld x || ld y; ld x
+    set_op(0, K_ST, 0); set_op(1, K_ST, 1); set_op(2, K_LD, 0);
+    set_remote(0, K_LD, 1); set_remote(1, K_LD, 0);
   end;
 end;
 
@@ -724,6 +745,9 @@ ruleset t: TestId do
     undefine co_position;
     remote_pc := 0;
     undefine remote_value;
+    single_ring := false;
+    single_core := false;
+    for k: Tag do earlier_drain[k] := false; end;
   end;
 end;
 
@@ -820,6 +844,7 @@ ruleset t: Tag do
     & (forall u: Tag do u < t -> tag_used[u] end)
     & !(barriers > 0 & barrier[0].pushed & barrier[0].b <= coq_head)
     & !(exists u: Tag do tag_used[u] & sq[tag_entry[u]].addr = sq[coq[coq_head]].addr end)
+    & !(single_core & tags_busy())
   ==>
   var e: SqIndex;
   begin
@@ -946,6 +971,23 @@ begin
   remote_pc := remote_pc + 1;
 end;
 
+-- ring: CTRL drain_single written at any time, seen by the core side a crossing later
+
+rule "ring writes drain_single"
+  true
+==>
+begin
+  single_ring := !single_ring;
+end;
+
+rule "crossing delivers CTRL"
+  single_core != single_ring
+==>
+begin
+  single_core := single_ring;
+  for t: Tag do earlier_drain[t] := single_core & tag_used[t]; end;
+end;
+
 rule "finished"
   finished()
 ==>
@@ -974,6 +1016,9 @@ invariant "draining entry holds its tag"
 invariant "commit-order queue holds pushed, unissued entries"
   forall s: Seq do (s >= coq_head & s < coq_tail) ->
     (sq[coq[s]].valid & sq[coq[s]].pushed & !sq[coq[s]].issued) end;
+
+invariant "one drain unacknowledged in single drain mode"
+  (single_core & !(exists t: Tag do earlier_drain[t] end)) -> tags_in_use() <= 1;
 
 invariant "coherence per address"
   finished() -> coherent();

@@ -15,6 +15,11 @@ const
   INIT: OPS + REMOTE_OPS;
   NONE: OPS;
 
+  -- The ring writes drain_single only in the one program that can hold two tags, to
+  -- keep the run under five minutes. The others never hold two (checked below), so the
+  -- mode cannot change them.
+  SINGLE_TEST: 0;
+
   ATOMIC_WAITS_FOR_DATA: true;
 
 type
@@ -192,6 +197,12 @@ var
   remote_value: array [RemoteId] of Source;
   snoop_pending: boolean;
 
+  -- CTRL drain_single on the ring, its core-side copy, and the tags that were
+  -- busy when the copy was last set (for the check only)
+  single_ring: boolean;
+  single_core: boolean;
+  earlier_drain: array [Tag] of boolean;
+
 -- helpers
 
 function is_read(k: OpKind): boolean;
@@ -219,6 +230,14 @@ end;
 
 function tags_busy(): boolean;
 begin return exists t: Tag do tag_used[t] end; end;
+
+function tags_in_use(): TagCount;
+var n: TagCount;
+begin
+  n := 0;
+  for t: Tag do if tag_used[t] then n := n + 1; end; end;
+  return n;
+end;
 
 function lq_free(): 0..LQ_SIZE;
 var n: 0..LQ_SIZE;
@@ -690,7 +709,7 @@ begin
 
   tag_found := false;
   for k: Tag do if !tag_used[k] & !tag_found then new_tag := k; tag_found := true; end; end;
-  if coq_head < coq_tail & tag_found then
+  if coq_head < coq_tail & tag_found & !(single_core & tags_busy()) then
     if !(barriers > 0 & barrier[0].pushed & barrier[0].b <= coq_head) then
       tag_used[new_tag] := true;
       undefine coq[coq_head];
@@ -731,6 +750,7 @@ begin
   if ack_valid then
     if !tag_used[ack_tag] then error "acknowledgement for a free tag"; end;
     tag_used[ack_tag] := false;
+    earlier_drain[ack_tag] := false;
     next_free_valid := true;
     next_free_entry := drain[ack_tag].entry;
     drain[ack_tag].valid := false;
@@ -1016,6 +1036,9 @@ ruleset t: TestId do
     undefine co_position;
     remote_pc := 0; undefine remote_value;
     snoop_pending := false;
+    single_ring := false;
+    single_core := false;
+    for k: Tag do earlier_drain[k] := false; end;
   end;
 end;
 
@@ -1103,6 +1126,24 @@ ruleset ld: OpChoice; mem: OpChoice; step: Step; event: Event; l1: L1Action do
   end;
 end;
 
+-- ring: CTRL drain_single written at any time, seen by the core side a crossing
+-- later, between two core_clk cycles like any flop
+
+rule "ring writes drain_single"
+  test = SINGLE_TEST
+==>
+begin
+  single_ring := !single_ring;
+end;
+
+rule "crossing delivers CTRL"
+  single_core != single_ring
+==>
+begin
+  single_core := single_ring;
+  for t: Tag do earlier_drain[t] := single_core & tag_used[t]; end;
+end;
+
 rule "finished"
   finished()
 ==>
@@ -1132,6 +1173,12 @@ invariant "tags match outstanding drains"
     ((exists k: TagCount do k < drain_count & drain_queue[k] = t end)
      | (exists k: TagCount do k < reorder_count & reorder[k].tag = t end)
      | drain[t].valid | (ack_valid & ack_tag = t))) end;
+
+invariant "one drain unacknowledged in single drain mode"
+  (single_core & !(exists t: Tag do earlier_drain[t] end)) -> tags_in_use() <= 1;
+
+invariant "one tag outside the single drain program"
+  test != SINGLE_TEST -> tags_in_use() <= 1;
 
 invariant "coherence per address"
   finished() -> coherent();
