@@ -9,26 +9,33 @@ include flow/bank/bank.mk
 -include model/model.mk
 include flow/checks/checks.mk
 include flow/checks/views_check.mk
+include flow/eco1/layout.mk
+include flow/eco1/eco1.mk
+include flow/eco1/bench.mk
 
 SIGNOFF ?= signoff
 # extra options of the whole sign-off runs, such as --record or --release, and their parallel jobs
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 LEVELS  := lsq_bank lsq_top
+# levels that an ECO makes from a level above, each on its patched sources
+ECO_LEVELS := lsq_top_eco1
 
 # sign-off of the sources: lock, design description and bench on the RTL
 # Static pattern rules, since make searches no pattern rule for a phony target.
-$(addprefix bench-,$(LEVELS)): bench-%: macros
+$(addprefix bench-,$(LEVELS) $(ECO_LEVELS)): bench-%: macros
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
-bench: $(foreach level,$(LEVELS),bench-$(level))
+bench: $(foreach level,$(LEVELS) $(ECO_LEVELS),bench-$(level))
 
 # mutants and coverage of the bench
-$(addprefix mutants-,$(LEVELS)): mutants-%: macros
+$(addprefix mutants-,$(LEVELS) $(ECO_LEVELS)): mutants-%: macros
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j 4 --out build/signoff/$*.mutants
 
-$(addprefix coverage-,$(LEVELS)): coverage-%: macros
+$(addprefix coverage-,$(LEVELS) $(ECO_LEVELS)): coverage-%: macros
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j 4 --out build/signoff/$*.coverage
+
+$(foreach check,bench mutants coverage,$(check)-lsq_top_eco1): eco1-sources
 
 # constraints and taps of each placed level
 early-lsq_bank: $(BANK_DIR)/2_place.odb
@@ -40,24 +47,23 @@ early-lsq_top: $(TOP_DIR)/2_place.odb
 # floorplan, scan and SLVT targets of each final level
 target_env = TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)"
 
+# $(call target_run,LEVEL,DEF,SETTINGS,MACRO_LEFS,LOG), and target_check, which also prints the verdicts
+target_run = LEVEL=$(1) DEF_FILE=$(2) SETTINGS=$(3) MACRO_LEFS="$(4)" $(target_env) $(call view,flow/checks/targets.tcl,$(5))
+target_check = $(call target_run,$(1),$(2),$(3),$(4),$(5)); status=$$?; grep -E '^(PASS|FAIL|targets)' $(5); exit $$status
+
 targets-lsq_bank: $(BANK_FINAL_DIR)/lsq_bank.def
-	LEVEL=lsq_bank DEF_FILE=$(BANK_FINAL_DIR)/lsq_bank.def SETTINGS=flow/bank/settings.tcl MACRO_LEFS="$(MACRO_LEFS)" \
-	    $(target_env) $(call view,flow/checks/targets.tcl,$(BANK_DIR)/reports/targets.log); \
-	    status=$$?; grep -E '^(PASS|FAIL|targets)' $(BANK_DIR)/reports/targets.log; exit $$status
+	$(call target_check,lsq_bank,$<,flow/bank/settings.tcl,$(MACRO_LEFS),$(BANK_DIR)/reports/targets.log)
 
 targets-lsq_top: $(TOP_FINAL_DIR)/lsq_top.def
-	LEVEL=lsq_top DEF_FILE=$(TOP_FINAL_DIR)/lsq_top.def SETTINGS=flow/top/settings.tcl MACRO_LEFS="$(MACRO_LEFS) $(BANK_LEF)" \
-	    $(target_env) $(call view,flow/checks/targets.tcl,$(TOP_DIR)/reports/targets.log); \
-	    status=$$?; grep -E '^(PASS|FAIL|targets)' $(TOP_DIR)/reports/targets.log; exit $$status
+	$(call target_check,lsq_top,$<,flow/top/settings.tcl,$(MACRO_LEFS) $(BANK_LEF),$(TOP_DIR)/reports/targets.log)
 
 # The target check must fail on a bank whose first macro is turned to face east.
 targets-check-fails: $(BANK_DIR)/2_place.odb
 	mkdir -p build/checks
 	awk 'done == 0 && /fakeregfile_32x46/ && / N ;$$/ { sub(/ N ;$$/, " FN ;"); done = 1 } { print }' \
 	    $(BANK_DIR)/2_place.def > build/checks/turned_macro.def
-	if LEVEL=lsq_bank DEF_FILE=build/checks/turned_macro.def SETTINGS=flow/bank/settings.tcl MACRO_LEFS="$(MACRO_LEFS)" \
-	    $(target_env) $(call view,flow/checks/targets.tcl,build/checks/turned_macro.log); then \
-	    echo "the target check passed a macro facing east"; exit 1; fi
+	if $(call target_run,lsq_bank,build/checks/turned_macro.def,flow/bank/settings.tcl,$(MACRO_LEFS),build/checks/turned_macro.log); \
+	    then echo "the target check passed a macro facing east"; exit 1; fi
 	grep '^FAIL macros' build/checks/turned_macro.log
 
 # The target check must fail on a bank whose cells are all SLVT.
@@ -66,9 +72,8 @@ slvt-check-fails: $(BANK_FINAL_DIR)/lsq_bank.def
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	    inside && $$1 == "-" && $$3 !~ /^(FILL|DECAP|TAPCELL)/ { sub(/_ASAP7_75t_(L|R)$$/, "_ASAP7_75t_SL", $$3) } { print }' \
 	    $(BANK_FINAL_DIR)/lsq_bank.def > build/checks/all_slvt.def
-	if LEVEL=lsq_bank DEF_FILE=build/checks/all_slvt.def SETTINGS=flow/bank/settings.tcl MACRO_LEFS="$(MACRO_LEFS)" \
-	    $(target_env) $(call view,flow/checks/targets.tcl,build/checks/all_slvt.log); then \
-	    echo "the target check passed a bank of SLVT cells"; exit 1; fi
+	if $(call target_run,lsq_bank,build/checks/all_slvt.def,flow/bank/settings.tcl,$(MACRO_LEFS),build/checks/all_slvt.log); \
+	    then echo "the target check passed a bank of SLVT cells"; exit 1; fi
 	grep '^FAIL slvt_share' build/checks/all_slvt.log
 
 checks-fail: targets-check-fails slvt-check-fails macros-check-fails
@@ -89,17 +94,20 @@ closure-check-fails:
 
 checks-fail: closure-check-fails scan-enable-fails handoff-parasitics-fails
 
-# flat timing of the top with every bank copy, from the last whole sign-off run of each level
+# flat timing of the top with every bank copy, from the last whole sign-off run of each level: flat-timing-MODE-CORNER
+# for the 1.1 top, flat-timing-LEVEL-MODE-CORNER for a top level made by an ECO
 SIGNOFF_OUT ?= build/signoff
-flat_timing_env = TOP_NETLIST=$(SIGNOFF_OUT)/lsq_top/layout/final.v BANK_NETLIST=$(SIGNOFF_OUT)/lsq_bank/layout/final.v
+flat_words  = $(subst -, ,$*)
+flat_level  = $(or $(filter-out func shift SS FF,$(flat_words)),lsq_top)
+flat_mode   = $(filter func shift,$(flat_words))
+flat_corner = $(filter SS FF,$(flat_words))
+flat_timing_env = TOP_NETLIST=$(SIGNOFF_OUT)/$(flat_level)/layout/final.v BANK_NETLIST=$(SIGNOFF_OUT)/lsq_bank/layout/final.v
 
 flat-timing-%:
 	mkdir -p build/checks/flat
-	$(eval flat_mode := $(word 1,$(subst -, ,$*)))
-	$(eval flat_corner := $(word 2,$(subst -, ,$*)))
 	$(flat_timing_env) MODE=$(flat_mode) CORNER=$(flat_corner) \
 	    LIB_FILES="$(if $(filter SS,$(flat_corner)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIBS)" \
-	    TOP_SPEF=$(SIGNOFF_OUT)/lsq_top/parasitics/$(flat_corner).spef BANK_SPEF=$(SIGNOFF_OUT)/lsq_bank/parasitics/$(flat_corner).spef \
+	    TOP_SPEF=$(SIGNOFF_OUT)/$(flat_level)/parasitics/$(flat_corner).spef BANK_SPEF=$(SIGNOFF_OUT)/lsq_bank/parasitics/$(flat_corner).spef \
 	    SDC_FILES="$(if $(filter func,$(flat_mode)),flow/constraints/lsq_top.sdc flow/constraints/lsq_top_func.sdc,flow/constraints/lsq_top_shift.sdc)" \
 	    $(call pnr,flow/checks/flat_timing.tcl,build/checks/flat/$*.log); \
 	    status=$$?; grep -E '^(flat timing|port group):' build/checks/flat/$*.log; exit $$status
@@ -109,47 +117,61 @@ flat-timing: flat-timing-func-SS flat-timing-func-FF flat-timing-shift-SS flat-t
 # the same figures for the top alone on the bank's views, against which the flat run's port groups are compared
 top-timing-%:
 	mkdir -p build/checks/flat
-	$(eval flat_mode := $(word 1,$(subst -, ,$*)))
-	$(eval flat_corner := $(word 2,$(subst -, ,$*)))
-	TOP_NETLIST=$(SIGNOFF_OUT)/lsq_top/layout/final.v BANK_NETLIST= MODE=$(flat_mode) CORNER=$(flat_corner) \
+	TOP_NETLIST=$(SIGNOFF_OUT)/$(flat_level)/layout/final.v BANK_NETLIST= MODE=$(flat_mode) CORNER=$(flat_corner) \
 	    LIB_FILES="$(if $(filter SS,$(flat_corner)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIBS) \
 	        $(BANK_VIEW_DIR)/lsq_bank_$(if $(filter SS,$(flat_corner)),slow,fast).lib" \
-	    TOP_SPEF=$(SIGNOFF_OUT)/lsq_top/parasitics/$(flat_corner).spef \
+	    TOP_SPEF=$(SIGNOFF_OUT)/$(flat_level)/parasitics/$(flat_corner).spef \
 	    SDC_FILES="$(if $(filter func,$(flat_mode)),flow/constraints/lsq_top.sdc flow/constraints/lsq_top_func.sdc,flow/constraints/lsq_top_shift.sdc)" \
 	    $(call pnr,flow/checks/flat_timing.tcl,build/checks/flat/top-$*.log); \
 	    status=$$?; grep -E '^(flat timing|port group):' build/checks/flat/top-$*.log; exit $$status
 
 port-groups: flat-timing-func-SS flat-timing-func-FF top-timing-func-SS top-timing-func-FF
 
-# the whole sign-off of both levels, the bank first since the top's levels check reads its run, then the project's own
-# scripts on the signed-off layouts; every step runs, and the target fails if any of them did
+# Checks of the released layouts, the 1.1 bank and the top after ECO 1, and the quicker checks of the 1.1 top, whose
+# flat timing, scan enable and views are left to their own targets
+release_checks := \
+    targets-lsq_bank closure-lsq_bank spares-lsq_bank scan-shift-lsq_bank reset-x-lsq_bank equiv-lsq_bank \
+    scan-enable-lsq_bank view-check-lsq_bank \
+    flat-timing-lsq_top_eco1 port-groups-lsq_top_eco1 targets-lsq_top_eco1 closure-lsq_top_eco1 spares-lsq_top_eco1 \
+    scan-shift-lsq_top_eco1 reset-x-lsq_top_eco1 equiv-lsq_top_eco1 scan-enable-lsq_top_eco1 \
+    scan-enable-flat-lsq_top_eco1 view-check-lsq_top_eco1 \
+    targets-lsq_top closure-lsq_top spares-lsq_top scan-shift-lsq_top reset-x-lsq_top equiv-lsq_top \
+    view-check-fails
+
+# the 1.1 levels from their sources, ECO 1 on the final top with the synthesis of its patched RTL, the whole sign-off
+# of every level, the bank first since the tops' levels check reads its run, then the project's own scripts on the
+# released layouts; every step after the 1.1 layouts runs, and the target fails if any of them did
 signoff: macros
 	$(MAKE) bank-route bank-final-picture
 	$(MAKE) top-route top-final-picture
 	status=0; \
-	$(SIGNOFF) run signoff/lsq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_bank || status=1; \
-	$(SIGNOFF) run signoff/lsq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_top || status=1; \
-	$(MAKE) -k flat-timing port-groups targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
-	    scan-shift-lsq_bank scan-shift-lsq_top reset-x equiv-lsq_bank equiv-lsq_top \
-	    scan-enable-lsq_bank scan-enable-lsq_top scan-enable-flat view-check-lsq_bank view-check-lsq_top view-check-fails \
-	    spares-lsq_bank spares-lsq_top || status=1; \
+	$(MAKE) eco1-synth eco1-route eco1-final-picture || status=1; \
+	for level in $(LEVELS) $(ECO_LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) -k $(release_checks) || status=1; \
 	exit $$status
 
-# what CI runs: the sources' checks beside the layout of both levels, then the checks of the layouts
-ci: macros
+# what CI runs: the sources' checks beside the layout of every level, then the checks of the layouts. The ECO's
+# patched sources are made first, so that the two branches find them in place.
+ci: macros eco1-sources
 	$(MAKE) -j 2 ci-sources ci-layout
 	$(MAKE) ci-checks
 
-ci-sources: bench-lsq_bank bench-lsq_top coverage-lsq_bank coverage-lsq_top mutants-lsq_bank mutants-lsq_top
+ci-sources: bench-lsq_bank bench-lsq_top coverage-lsq_bank coverage-lsq_top mutants-lsq_bank mutants-lsq_top \
+    bench-lsq_top_eco1
 
 ci-layout:
 	$(MAKE) bank-route bank-picture bank-final-picture
 	$(MAKE) top-route top-picture top-final-picture
+	$(MAKE) eco1-route eco1-final-picture
 
-ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
-    equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x spares-lsq_bank spares-lsq_top \
-    checks-fail checks-bad-inputs
+ci-checks: early-lsq_bank early-lsq_top early-lsq_top_eco1 targets-lsq_bank targets-lsq_top targets-lsq_top_eco1 \
+    closure-lsq_bank closure-lsq_top closure-lsq_top_eco1 equiv-lsq_bank equiv-lsq_top equiv-lsq_top_eco1 \
+    scan-shift-lsq_bank scan-shift-lsq_top scan-shift-lsq_top_eco1 reset-x reset-x-lsq_top_eco1 \
+    spares-lsq_bank spares-lsq_top spares-lsq_top_eco1 checks-fail checks-bad-inputs
 
 .PHONY: signoff bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails slvt-check-fails closure-check-fails flat-timing \
     port-groups \
-    $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) coverage-$(level) early-$(level) targets-$(level) closure-$(level))
+    $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) coverage-$(level) early-$(level) targets-$(level) closure-$(level)) \
+    $(foreach level,$(ECO_LEVELS),bench-$(level) mutants-$(level) coverage-$(level))

@@ -6,7 +6,8 @@
 #   make spares-lsq_bank | spares-lsq_top
 #   make checks-bad-inputs    every check on a bad input, which it must fail
 #
-# The checks take the layouts as they stand and never rebuild them: run the flow first.
+# The checks take the layouts as they stand and never rebuild them: run the flow first. The top's layout and
+# scan-enable checks are templates, which flow/eco1/eco1.mk also makes for the top after ECO 1.
 
 ifndef PNR_TOOL
 include tools/tools.mk
@@ -57,17 +58,6 @@ $(CHECK_DIR)/lsq_bank/chains.txt: $(CHECK_DIR)/lsq_bank/layout.sum flow/checks/s
 	@echo "layout: $(CHECK_BANK_DEF)"
 	@grep -E '^(chains|netlist):' $(@D)/netlist.log
 
-# The bank's Liberty view gives its pins as buses, as the bank's own netlist has them.
-$(CHECK_DIR)/lsq_top/layout.sum: FORCE
-	$(call content_sum,$(CHECK_TOP_DEF),)
-
-$(CHECK_DIR)/lsq_top/chains.txt: $(CHECK_DIR)/lsq_top/layout.sum flow/checks/stitched_netlist.tcl
-	$(check_netlist_env) MACRO_LEFS="$(MACRO_LEFS) $(BANK_LEF)" LIB_FILES=$(BANK_VIEW_DIR)/lsq_bank_slow.lib \
-	DEF_FILE=$(CHECK_TOP_DEF) NETLIST_OUT=$(@D)/lsq_top.v CHAINS_OUT=$@ \
-	    $(call view,flow/checks/stitched_netlist.tcl,$(@D)/netlist.log) || { tail -20 $(@D)/netlist.log; exit 1; }
-	@echo "layout: $(CHECK_TOP_DEF)"
-	@grep -E '^(chains|netlist):' $(@D)/netlist.log
-
 # Scan shift: $(call scan_shift,NETLISTS,DEFINES,CHAINS,BLOCK_CHAINS,LOG)
 scan_shift = bound=$$(tclsh flow/checks/scan_shift.tcl bound $(3) $(4)) || { echo "$$bound"; exit 1; }; \
     $(call check_sim_gates,scan_shift_tb,flow/checks/scan_shift_tb.sv $(1),$(CHECK_CELL_MODELS),$(2),+max_length=$$bound) \
@@ -78,10 +68,39 @@ scan_shift = bound=$$(tclsh flow/checks/scan_shift.tcl bound $(3) $(4)) || { ech
 scan-shift-lsq_bank: $(CHECK_DIR)/lsq_bank/chains.txt $(CHECK_CELL_MODELS) $(SIM_MACRO_MODELS)
 	$(call scan_shift,$(CHECK_DIR)/lsq_bank/lsq_bank.v,,$<,,$(CHECK_DIR)/lsq_bank/scan_shift.log)
 
-# The top runs with the banks as their own netlists.
-scan-shift-lsq_top: $(CHECK_DIR)/lsq_top/chains.txt $(CHECK_DIR)/lsq_bank/chains.txt $(CHECK_CELL_MODELS) $(SIM_MACRO_MODELS)
-	$(call scan_shift,$(CHECK_DIR)/lsq_top/lsq_top.v $(CHECK_DIR)/lsq_bank/lsq_bank.v,SCAN_LEVEL_TOP, \
-	    $<,$(CHECK_DIR)/lsq_bank/chains.txt,$(CHECK_DIR)/lsq_top/scan_shift.log)
+# Netlist and chains of a top level's layout, its scan shift with the banks as their own netlists, and its equivalence
+# to its RTL, where the banks are hardened blocks compared at their pins. A level that an ECO made passes its
+# settings, whose used spare flops count as scan flops.
+# $(call top_layout_checks,LEVEL,DEF,SETTINGS)
+define top_layout_checks
+$(CHECK_DIR)/$(1)/layout.sum: FORCE
+	$$(call content_sum,$(2),)
+
+# The bank's Liberty view gives its pins as buses, as the bank's own netlist has them.
+$(CHECK_DIR)/$(1)/chains.txt: $(CHECK_DIR)/$(1)/layout.sum flow/checks/stitched_netlist.tcl $(3)
+	$$(check_netlist_env) MACRO_LEFS="$$(MACRO_LEFS) $$(BANK_LEF)" LIB_FILES=$$(BANK_VIEW_DIR)/lsq_bank_slow.lib \
+	$(if $(3),SETTINGS=$(3) )DEF_FILE=$(2) NETLIST_OUT=$$(@D)/lsq_top.v CHAINS_OUT=$$@ \
+	    $$(call view,flow/checks/stitched_netlist.tcl,$$(@D)/netlist.log) || { tail -20 $$(@D)/netlist.log; exit 1; }
+	@echo "layout: $(2)"
+	@grep -E '^(chains|netlist):' $$(@D)/netlist.log
+
+scan-shift-$(1): $(CHECK_DIR)/$(1)/chains.txt $(CHECK_DIR)/lsq_bank/chains.txt $$(CHECK_CELL_MODELS) $$(SIM_MACRO_MODELS)
+	$$(call scan_shift,$(CHECK_DIR)/$(1)/lsq_top.v $(CHECK_DIR)/lsq_bank/lsq_bank.v,SCAN_LEVEL_TOP, \
+	    $$<,$(CHECK_DIR)/lsq_bank/chains.txt,$(CHECK_DIR)/$(1)/scan_shift.log)
+
+.PHONY: scan-shift-$(1)
+endef
+
+$(eval $(call top_layout_checks,lsq_top,$$(CHECK_TOP_DEF),))
+
+# the top's netlist against its RTL, with its synthesis's stages as hints
+TOP_EQUIV_LIBS = $(SLOW_LIB_FILES) $(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_slow.lib
+
+equiv-lsq_top: $(CHECK_DIR)/lsq_top/chains.txt
+	$(call equiv_check,$(CHECK_DIR)/equivalence/lsq_top,lsq_top,$(CHECK_DIR)/lsq_top/lsq_top.v,$(TOP_RTL), \
+	    $(TOP_EQUIV_LIBS),,$(TOP_SYNTH_DIR)/stages,core_clk ring_clk,scan_en=0,scan_out)
+
+.PHONY: equiv-lsq_top
 
 # The bank's netlist with the scan input of its 1000th scan flop tied to scan_en.
 scan-shift-lsq_bank-fails: $(CHECK_DIR)/lsq_bank/chains.txt $(CHECK_CELL_MODELS) $(SIM_MACRO_MODELS)
@@ -121,16 +140,10 @@ reset-x-fails: $(SIM_MACRO_MODELS)
 	grep -q '^unknown flush_valid' $(CHECK_DIR)/bad/reset_x.log
 	@echo "reset-x failed on the undriven flush_valid, as it must"
 
-# Equivalence of each level's last netlist to its RTL. The banks are hardened blocks at
-# the top and are compared at their pins there.
+# Equivalence of the bank's last netlist to its RTL; the top's stands with its other layout checks above.
 equiv-lsq_bank: $(CHECK_DIR)/lsq_bank/chains.txt
 	$(call equiv_check,$(CHECK_DIR)/equivalence/lsq_bank,lsq_bank,$(CHECK_DIR)/lsq_bank/lsq_bank.v,$(BANK_RTL), \
 	    $(SLOW_LIB_FILES) $(MACRO_LIBS),LQ_ENTRIES=$(BANK_LQ_ENTRIES),$(BANK_SYNTH_DIR)/stages,core_clk,scan_en=0,scan_out)
-
-equiv-lsq_top: $(CHECK_DIR)/lsq_top/chains.txt
-	$(call equiv_check,$(CHECK_DIR)/equivalence/lsq_top,lsq_top,$(CHECK_DIR)/lsq_top/lsq_top.v,$(TOP_RTL), \
-	    $(SLOW_LIB_FILES) $(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_slow.lib,,$(TOP_SYNTH_DIR)/stages, \
-	    core_clk ring_clk,scan_en=0,scan_out)
 
 # The bank's netlist with its first AND2 turned into an OR2.
 equiv-lsq_bank-fails: $(CHECK_DIR)/lsq_bank/chains.txt
@@ -164,19 +177,29 @@ $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner)): scan-en
 	$(call scan_enable,lsq_bank,$*,lsq_bank,$(SCAN_ENABLE_BANK_RUN)/layout/final.v,$(SCAN_ENABLE_BANK_RUN)/parasitics/$*.spef,, \
 	    $(call scan_enable_libs,$*),flow/constraints/lsq_bank_shift.sdc,$(SCAN_ENABLE_DIR)/lsq_bank-$*.log)
 
+# A top level alone and flat with the banks, on its sign-off run: scan-enable-LEVEL-CORNER and scan-enable-FLAT-CORNER.
 # The top alone sees each bank through its Liberty view, whose scan_en pin carries the bank's own setup and hold.
-$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_top-$(corner)): scan-enable-lsq_top-%:
-	$(call scan_enable,lsq_top,$*,lsq_top,$(SCAN_ENABLE_TOP_RUN)/layout/final.v,$(SCAN_ENABLE_TOP_RUN)/parasitics/$*.spef,, \
-	    $(call scan_enable_libs,$*) $(call scan_enable_view,$*),$(TOP_SHIFT_SDC),$(SCAN_ENABLE_DIR)/lsq_top-$*.log)
+# $(call scan_enable_top_rules,LEVEL,FLAT,RUN)
+define scan_enable_top_rules
+$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-$(1)-$(corner)): scan-enable-$(1)-%:
+	$$(call scan_enable,$(1),$$*,lsq_top,$(3)/layout/final.v,$(3)/parasitics/$$*.spef,, \
+	    $$(call scan_enable_libs,$$*) $$(call scan_enable_view,$$*),$$(TOP_SHIFT_SDC),$$(SCAN_ENABLE_DIR)/$(1)-$$*.log)
 
-$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-flat-$(corner)): scan-enable-flat-%:
-	$(call scan_enable,flat,$*,lsq_top,$(SCAN_ENABLE_BANK_RUN)/layout/final.v $(SCAN_ENABLE_TOP_RUN)/layout/final.v, \
-	    $(SCAN_ENABLE_TOP_RUN)/parasitics/$*.spef,$(SCAN_ENABLE_BANK_RUN)/parasitics/$*.spef,$(call scan_enable_libs,$*), \
-	    $(TOP_SHIFT_SDC),$(SCAN_ENABLE_DIR)/flat-$*.log)
+$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-$(2)-$(corner)): scan-enable-$(2)-%:
+	$$(call scan_enable,$(2),$$*,lsq_top,$$(SCAN_ENABLE_BANK_RUN)/layout/final.v $(3)/layout/final.v, \
+	    $(3)/parasitics/$$*.spef,$$(SCAN_ENABLE_BANK_RUN)/parasitics/$$*.spef,$$(call scan_enable_libs,$$*), \
+	    $$(TOP_SHIFT_SDC),$$(SCAN_ENABLE_DIR)/$(2)-$$*.log)
+
+scan-enable-$(1): $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-$(1)-$(corner))
+scan-enable-$(2): $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-$(2)-$(corner))
+
+$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-$(1)-$(corner) scan-enable-$(2)-$(corner)): THREADS = $$(CHECK_THREADS)
+.PHONY: scan-enable-$(1) scan-enable-$(2) $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-$(1)-$(corner) scan-enable-$(2)-$(corner))
+endef
+
+$(eval $(call scan_enable_top_rules,lsq_top,flat,$$(SCAN_ENABLE_TOP_RUN)))
 
 scan-enable-lsq_bank: $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner))
-scan-enable-lsq_top: $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_top-$(corner))
-scan-enable-flat: $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-flat-$(corner))
 scan-enable: scan-enable-lsq_bank scan-enable-lsq_top scan-enable-flat
 
 # The bank's shift SDC with scan_en held at 1 again, as in the first release, leaves no path from scan_en to time.
@@ -193,8 +216,7 @@ scan-enable-fails: $(SCAN_ENABLE_DIR)/bad/lsq_bank_shift_held.sdc $(CHECK_DIR)/l
 	grep -q '^scan enable: FAIL .*no timed path from scan_en' $(SCAN_ENABLE_DIR)/bad/held.log
 	@echo "scan enable failed with scan_en held, as it must"
 
-$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner) scan-enable-lsq_top-$(corner) scan-enable-flat-$(corner)) \
-scan-enable-fails: THREADS = $(CHECK_THREADS)
+$(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner)) scan-enable-fails: THREADS = $(CHECK_THREADS)
 
 # Spare cells of each final level: where each cluster lies, what it holds, and that every
 # spare is in place, of its planned cell, tied at its inputs, open at its outputs and off the chains.

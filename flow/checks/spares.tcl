@@ -98,12 +98,47 @@ dict for {name entry} $expected {
     }
 }
 
+# Spares that an ECO connected, as the level's settings list them, keep their cell and place. Their pins are
+# not checked, but each must have left its ties.
+if {![info exists spare_used]} {
+    set spare_used {}
+}
+foreach name $spare_used {
+    if {![dict exists $expected $name]} {
+        fail "$name is listed as used but is no spare that the level plans"
+    }
+}
+
 # Data inputs must be on a tie cell of the cluster, and a flop's clock on a clock net. Outputs
 # are open, and a tie cell drives spare inputs of its own cluster alone.
 set checked_pins 0
+set used_found 0
 dict for {cluster insts} $found {
     foreach inst $insts {
         set name [$inst getName]
+        if {$name in $spare_used} {
+            set connected 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"
+                        || $net eq "NULL"} {
+                    continue
+                }
+                if {[$iterm isInputSignal]} {
+                    set driver [net_driver $net]
+                    if {$driver eq "" || $driver eq "port" || ![string match "spare_${cluster}_tielo_*" [$driver getName]]} {
+                        incr connected
+                    }
+                } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                    incr connected
+                }
+            }
+            if {$connected == 0} {
+                fail "$name is listed as used but is still tied and open"
+            }
+            incr used_found
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -190,6 +225,9 @@ foreach inst [$block getInsts] {
     if {![$master isBlock] && ![regexp {^(FILL|DECAP|TAPCELL)} [$master getName]]} {
         incr cells
     }
+}
+if {[llength $spare_used] > 0} {
+    puts "used: [llength $spare_used] spares listed as used, $used_found of them found in their clusters"
 }
 puts [format "spares: %d of %d planned in %d clusters, %.2f%% of %d cells, %d pins checked" $total [dict size $expected] \
     [llength $clusters] [expr {100.0 * $total / $cells}] $cells $checked_pins]

@@ -73,14 +73,26 @@ proc output_net {inst pin} {
     return [$iterm getNet]
 }
 
-# chains, by their input port. Spare flops stay off the chains and are counted apart.
+# chains, by their input port. Spare flops stay off the chains and are counted apart, unless the level's settings
+# list them as used by an ECO.
+proc used_spares {settings} {
+    source $settings
+    if {[info exists spare_used]} {
+        return $spare_used
+    }
+    return {}
+}
+set spare_used {}
+if {[info exists ::env(SETTINGS)]} {
+    set spare_used [used_spares $::env(SETTINGS)]
+}
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && [$inst getName] ni $spare_used} {
         incr spare_flops
     } else {
         incr scan_flops

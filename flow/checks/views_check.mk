@@ -27,6 +27,9 @@ VIEW_SIGNOFF_lsq_bank ?= $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT),build/signoff)/lsq_b
 VIEW_SIGNOFF_lsq_top  ?= $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT),build/signoff)/lsq_top
 VIEW_LIBS_lsq_bank    ?= $(BANK_VIEW_DIR)
 VIEW_LIBS_lsq_top     ?= $(TOP_HANDOFF)
+# the cell that each level's views describe
+VIEW_CELL_lsq_bank    := lsq_bank
+VIEW_CELL_lsq_top     := lsq_top
 
 view-check-%: THREADS = $(VIEW_CHECK_THREADS)
 
@@ -51,8 +54,8 @@ define view_check
 endef
 
 define view_check_rules
-view-check-$(1)-$(2): $$(VIEW_LIBS_$(1))/$(1)_$(view_role_$(2)).lib
-	$$(call view_check,$(1),$(2),$$(VIEW_SIGNOFF_$(1)),$$<,$(1)_$$(VIEW_CHECK_MODE)_$(2))
+view-check-$(1)-$(2): $$(VIEW_LIBS_$(1))/$(VIEW_CELL_$(1))_$(view_role_$(2)).lib
+	$$(call view_check,$(VIEW_CELL_$(1)),$(2),$$(VIEW_SIGNOFF_$(1)),$$<,$(1)_$$(VIEW_CHECK_MODE)_$(2))
 .PHONY: view-check-$(1)-$(2)
 endef
 $(foreach level,lsq_bank lsq_top,$(foreach corner,SS FF,$(eval $(call view_check_rules,$(level),$(corner)))))

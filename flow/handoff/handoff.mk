@@ -1,6 +1,8 @@
 # Hand-off views of lsq_bank and lsq_top, each from its ECO database
 #
 #   make handoff
+#
+# The top's rules serve the 1.1 top and, through flow/eco1/eco1.mk, the top after ECO 1.
 
 ifndef BANK_FINAL_DIR
 include flow/bank/bank.mk
@@ -19,7 +21,6 @@ HANDOFF_CORNERS := slow fast typical
 BANK_HANDOFF := $(HANDOFF_DIR)/lsq_bank
 TOP_HANDOFF  := $(HANDOFF_DIR)/lsq_top
 BANK_ECO_DB  := $(BANK_FINAL_DIR)/lsq_bank.odb
-TOP_ECO_DB   := $(TOP_FINAL_DIR)/lsq_top.odb
 
 # The level's own rule copies the ECO database together with its DEF, so every step here depends on the DEF. The
 # bank views read the database by name and need it in place first. That order is set for this goal alone, so that
@@ -57,47 +58,66 @@ $(addprefix $(BANK_HANDOFF)/,$(notdir $(handoff_macro_files))) &: $(MACRO_DIR)/m
 	mkdir -p $(BANK_HANDOFF)
 	cp $(handoff_macro_files) $(BANK_HANDOFF)
 
-# lsq_top: database and GDS
-$(TOP_HANDOFF)/lsq_top.odb $(TOP_HANDOFF)/lsq_top.def &: $(TOP_FINAL_DIR)/lsq_top.def
-	mkdir -p $(@D)
-	cp $(TOP_ECO_DB) $(TOP_FINAL_DIR)/lsq_top.def $(@D)
+# $(call top_abstract,DATABASE,LEF,LOG)
+top_abstract = HANDOFF_DB=$(1) LEF_FILE=$(2) $(call pnr,flow/handoff/abstract.tcl,$(3)) || { tail -20 $(3); exit 1; }; \
+    grep '^abstract:' $(3)
 
-$(TOP_HANDOFF)/lsq_top.gds: $(TOP_FINAL_DIR)/lsq_top.gds
-	mkdir -p $(@D)
-	cp $< $@
+# lsq_top, from the final database of FINAL_DIR with its logs in WORK_DIR/handoff: database, GDS, LEF abstract,
+# Liberty, netlists, parasitics, SDC and the manifest, which names STAGE.
+# $(call top_handoff_rules,FOLDER,FINAL_DIR,WORK_DIR,STAGE)
+# The Liberty views take one session a corner, with the bank's view of the same corner, on the parasitics that
+# sign-off extracts. The functional SDC is read without its driving cells, whose delay every arc would otherwise
+# carry, and the arcs are then set again in a harness at the drivers' slews, as for the bank.
+define top_handoff_rules
+$(1)/lsq_top.odb $(1)/lsq_top.def &: $(2)/lsq_top.def
+	mkdir -p $$(@D)
+	cp $(2)/lsq_top.odb $(2)/lsq_top.def $$(@D)
 
-# lsq_top LEF abstract
-$(TOP_HANDOFF)/lsq_top.lef: $(TOP_FINAL_DIR)/lsq_top.def flow/handoff/abstract.tcl
-	mkdir -p $(@D) $(TOP_DIR)/handoff
-	HANDOFF_DB=$(TOP_ECO_DB) LEF_FILE=$@ \
-	    $(call pnr,flow/handoff/abstract.tcl,$(TOP_DIR)/handoff/abstract.log) \
-	    || { tail -20 $(TOP_DIR)/handoff/abstract.log; exit 1; }
-	grep '^abstract:' $(TOP_DIR)/handoff/abstract.log
+$(1)/lsq_top.gds: $(2)/lsq_top.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-# lsq_top Liberty, one session a corner, with the bank's view of the same corner, on the parasitics that sign-off
-# extracts. The functional SDC is read without its driving cells, whose delay every arc would otherwise carry, and
-# the arcs are then set again in a harness at the drivers' slews, as for the bank.
-TOP_VIEW_SDC := $(TOP_DIR)/handoff/lsq_top_views.sdc
+$(1)/lsq_top.lef: $(2)/lsq_top.def flow/handoff/abstract.tcl
+	mkdir -p $$(@D) $(3)/handoff
+	$$(call top_abstract,$(2)/lsq_top.odb,$$@,$(3)/handoff/abstract.log)
 
-$(TOP_VIEW_SDC): $(TOP_SDC) $(TOP_FUNC_SDC)
-	mkdir -p $(@D)
-	cat $^ | grep -v '^ *set_driving_cell' > $@
+$(3)/handoff/lsq_top_views.sdc: $(TOP_SDC) $(TOP_FUNC_SDC)
+	mkdir -p $$(@D)
+	cat $$^ | grep -v '^ *set_driving_cell' > $$@
 
-$(TOP_HANDOFF)/lsq_top_%.lib: $(TOP_FINAL_DIR)/lsq_top.def $(TOP_FINAL_DIR)/lsq_top.spef $(BANK_VIEW_DIR)/lsq_bank_%.lib \
-    $(TOP_VIEW_SDC) flow/handoff/timing_model.tcl flow/views/arcs.tcl flow/views/close_arcs.tcl
-	mkdir -p $(@D)
-	CORNER=$* CORNER_LIB_FILES="$(view_libs_$*)" BLOCK_LIBS="$(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_$*.lib" \
-	HANDOFF_DB=$(TOP_ECO_DB) SDC_FILE=$(TOP_VIEW_SDC) SPEF_FILE=$(TOP_FINAL_DIR)/lsq_top.spef LIB_FILE=$@ \
-	RAW_LIB_FILE=$(TOP_DIR)/handoff/uncorrected/$(@F) OUTPUT_LOAD=$(VIEW_OUTPUT_LOAD) \
-	LEVEL_SDC_FILES="$(TOP_SDC) $(TOP_FUNC_SDC)" PORTS_FILE=$(TOP_DIR)/handoff/uncorrected/lsq_top_$*.ports \
-	    $(call pnr,flow/handoff/timing_model.tcl,$(TOP_DIR)/handoff/timing_$*.log) \
-	    || { tail -20 $(TOP_DIR)/handoff/timing_$*.log; exit 1; }
-	CORNER_LIB_FILES="$(view_libs_$*)" BLOCK_LIBS="$(MACRO_LIBS) $(BANK_VIEW_DIR)/lsq_bank_$*.lib" LIB_FILE=$@ \
-	CELL=lsq_top CLOCK_PATTERNS='ring_clk ring_* core_clk *' LEVEL_SDC_FILES="$(TOP_SDC) $(TOP_FUNC_SDC)" \
-	PORTS_FILE=$(TOP_DIR)/handoff/uncorrected/lsq_top_$*.ports HARNESS_FILE=$(TOP_DIR)/handoff/uncorrected/lsq_top_$*_harness.v \
-	    $(VIEW_STA) -no_init -no_splash -threads $(THREADS) -exit flow/views/close_arcs.tcl >> $(TOP_DIR)/handoff/timing_$*.log 2>&1 \
-	    || { tail -20 $(TOP_DIR)/handoff/timing_$*.log; exit 1; }
-	grep '^\(handoff\|views\):' $(TOP_DIR)/handoff/timing_$*.log
+$(1)/lsq_top_%.lib: $(2)/lsq_top.def $(2)/lsq_top.spef $(BANK_VIEW_DIR)/lsq_bank_%.lib \
+    $(3)/handoff/lsq_top_views.sdc flow/handoff/timing_model.tcl flow/views/arcs.tcl flow/views/close_arcs.tcl
+	mkdir -p $$(@D)
+	CORNER=$$* CORNER_LIB_FILES="$$(view_libs_$$*)" BLOCK_LIBS="$$(MACRO_LIBS) $$(BANK_VIEW_DIR)/lsq_bank_$$*.lib" \
+	HANDOFF_DB=$(2)/lsq_top.odb SDC_FILE=$(3)/handoff/lsq_top_views.sdc SPEF_FILE=$(2)/lsq_top.spef LIB_FILE=$$@ \
+	RAW_LIB_FILE=$(3)/handoff/uncorrected/$$(@F) OUTPUT_LOAD=$$(VIEW_OUTPUT_LOAD) \
+	LEVEL_SDC_FILES="$$(TOP_SDC) $$(TOP_FUNC_SDC)" PORTS_FILE=$(3)/handoff/uncorrected/lsq_top_$$*.ports \
+	    $$(call pnr,flow/handoff/timing_model.tcl,$(3)/handoff/timing_$$*.log) \
+	    || { tail -20 $(3)/handoff/timing_$$*.log; exit 1; }
+	CORNER_LIB_FILES="$$(view_libs_$$*)" BLOCK_LIBS="$$(MACRO_LIBS) $$(BANK_VIEW_DIR)/lsq_bank_$$*.lib" LIB_FILE=$$@ \
+	CELL=lsq_top CLOCK_PATTERNS='ring_clk ring_* core_clk *' LEVEL_SDC_FILES="$$(TOP_SDC) $$(TOP_FUNC_SDC)" \
+	PORTS_FILE=$(3)/handoff/uncorrected/lsq_top_$$*.ports HARNESS_FILE=$(3)/handoff/uncorrected/lsq_top_$$*_harness.v \
+	    $$(VIEW_STA) -no_init -no_splash -threads $$(THREADS) -exit flow/views/close_arcs.tcl >> $(3)/handoff/timing_$$*.log 2>&1 \
+	    || { tail -20 $(3)/handoff/timing_$$*.log; exit 1; }
+	grep '^\(handoff\|views\):' $(3)/handoff/timing_$$*.log
+
+$$(call handoff_netlist,$(1)/lsq_top) &: $(2)/lsq_top.def flow/handoff/netlist.tcl
+	mkdir -p $(1) $(3)/handoff
+	HANDOFF_DB=$(2)/lsq_top.odb OUT_PREFIX=$(1)/lsq_top \
+	    $$(call pnr,flow/handoff/netlist.tcl,$(3)/handoff/netlist.log) \
+	    || { tail -20 $(3)/handoff/netlist.log; exit 1; }
+	grep '^handoff:' $(3)/handoff/netlist.log
+
+$$(call handoff_parasitics,$(1)/lsq_top): $(2)/lsq_top.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/lsq_top_func.sdc: $(TOP_SDC) $(TOP_FUNC_SDC)
+$(1)/lsq_top_shift.sdc: $(TOP_SHIFT_SDC)
+
+$(1)/manifest.txt: $$(addprefix $(1)/,$$(top_handoff_names)) flow/handoff/manifest.tcl
+	tclsh flow/handoff/manifest.tcl $(1) lsq_top $(4) $$(call top_handoff_files,$(2))
+endef
 
 # Final netlist of each level from the router's session. The parasitics are the sign-off-equal extraction of the final
 # DEF (flow/common/extract.tcl), one file for every corner because the kit has one RC set. The router's own extraction
@@ -112,18 +132,7 @@ $(call handoff_netlist,$(BANK_HANDOFF)/lsq_bank) &: $(BANK_FINAL_DIR)/lsq_bank.d
 	    || { tail -20 $(BANK_DIR)/handoff/netlist.log; exit 1; }
 	grep '^handoff:' $(BANK_DIR)/handoff/netlist.log
 
-$(call handoff_netlist,$(TOP_HANDOFF)/lsq_top) &: $(TOP_FINAL_DIR)/lsq_top.def flow/handoff/netlist.tcl
-	mkdir -p $(TOP_HANDOFF) $(TOP_DIR)/handoff
-	HANDOFF_DB=$(TOP_ECO_DB) OUT_PREFIX=$(TOP_HANDOFF)/lsq_top \
-	    $(call pnr,flow/handoff/netlist.tcl,$(TOP_DIR)/handoff/netlist.log) \
-	    || { tail -20 $(TOP_DIR)/handoff/netlist.log; exit 1; }
-	grep '^handoff:' $(TOP_DIR)/handoff/netlist.log
-
 $(call handoff_parasitics,$(BANK_HANDOFF)/lsq_bank): $(BANK_FINAL_DIR)/lsq_bank.spef
-	mkdir -p $(@D)
-	cp $< $@
-
-$(call handoff_parasitics,$(TOP_HANDOFF)/lsq_top): $(TOP_FINAL_DIR)/lsq_top.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -136,13 +145,15 @@ handoff_paths = LIB_FILES="$(4)" NETLIST_FILE=$(strip $(3)) DESIGN=$(strip $(1))
     PATHS_IN=$(strip $(6)) PATH_COUNT=$(HANDOFF_PATHS) PATHS_OUT=$(strip $(7)) \
     $(call pnr,flow/handoff/path_delays.tcl,$(basename $(strip $(7))).log) || { tail -5 $(basename $(strip $(7))).log; exit 1; }
 
-# $(call handoff_compare,LEVEL,DELIVERED,SIGNOFF,NETLIST,LIBS,SDC)
+# $(call handoff_compare,LEVEL,DELIVERED,SIGNOFF,NETLIST,LIBS,SDC[,NAME]), NAME naming the files where the level is
+# another's ECO
 handoff_compare = mkdir -p $(HANDOFF_CHECK_DIR); \
-    $(call handoff_paths,$(1),$(3),$(4),$(5),$(6),,$(HANDOFF_CHECK_DIR)/$(1)_signoff_paths.tsv); \
-    $(call handoff_paths,$(1),$(2),$(4),$(5),$(6),$(HANDOFF_CHECK_DIR)/$(1)_signoff_paths.tsv, \
-        $(HANDOFF_CHECK_DIR)/$(1)_delivered_paths.tsv); \
-    python3 flow/handoff/compare_parasitics.py $(3) $(2) --reference-paths $(HANDOFF_CHECK_DIR)/$(1)_signoff_paths.tsv \
-        --candidate-paths $(HANDOFF_CHECK_DIR)/$(1)_delivered_paths.tsv | tee $(HANDOFF_CHECK_DIR)/$(1).log; \
+    $(call handoff_paths,$(1),$(3),$(4),$(5),$(6),,$(HANDOFF_CHECK_DIR)/$(or $(7),$(1))_signoff_paths.tsv); \
+    $(call handoff_paths,$(1),$(2),$(4),$(5),$(6),$(HANDOFF_CHECK_DIR)/$(or $(7),$(1))_signoff_paths.tsv, \
+        $(HANDOFF_CHECK_DIR)/$(or $(7),$(1))_delivered_paths.tsv); \
+    python3 flow/handoff/compare_parasitics.py $(3) $(2) \
+        --reference-paths $(HANDOFF_CHECK_DIR)/$(or $(7),$(1))_signoff_paths.tsv \
+        --candidate-paths $(HANDOFF_CHECK_DIR)/$(or $(7),$(1))_delivered_paths.tsv | tee $(HANDOFF_CHECK_DIR)/$(or $(7),$(1)).log; \
     exit $${PIPESTATUS[0]}
 
 handoff-parasitics-lsq_bank: $(BANK_HANDOFF)/lsq_bank_slow.spef $(BANK_HANDOFF)/lsq_bank.v
@@ -169,8 +180,6 @@ handoff-parasitics-fails: $(BANK_HANDOFF)/lsq_bank_slow.spef
 # SDC of each mode, as sign-off reads them
 $(BANK_HANDOFF)/lsq_bank_func.sdc: flow/constraints/lsq_bank.sdc flow/constraints/lsq_bank_func.sdc
 $(BANK_HANDOFF)/lsq_bank_shift.sdc: flow/constraints/lsq_bank_shift.sdc
-$(TOP_HANDOFF)/lsq_top_func.sdc: $(TOP_SDC) $(TOP_FUNC_SDC)
-$(TOP_HANDOFF)/lsq_top_shift.sdc: $(TOP_SHIFT_SDC)
 
 $(HANDOFF_DIR)/%.sdc:
 	mkdir -p $(@D)
@@ -190,22 +199,24 @@ bank_handoff_files := \
     lsq_bank_shift.sdc=flow/constraints/lsq_bank_shift.sdc \
     $(foreach file,$(handoff_macro_files),$(notdir $(file))=$(file))
 
-top_handoff_files := \
-    lsq_top.odb=$(TOP_ECO_DB) lsq_top.def=$(TOP_FINAL_DIR)/lsq_top.def lsq_top.gds=$(TOP_FINAL_DIR)/lsq_top.gds \
-    lsq_top.lef=$(TOP_ECO_DB),flow/handoff/abstract.tcl \
-    $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).lib=$(TOP_ECO_DB)+$(TOP_FINAL_DIR)/lsq_top.spef+$(BANK_VIEW_DIR)/lsq_bank_$(corner).lib,$(top_view_scripts)) \
-    $(foreach name,lsq_top.v lsq_top.pg.v,$(name)=$(TOP_ECO_DB),flow/handoff/netlist.tcl) \
-    $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).spef=$(TOP_FINAL_DIR)/lsq_top.def,flow/common/extract.tcl) \
+# $(call top_handoff_files,FINAL_DIR)
+top_handoff_files = \
+    lsq_top.odb=$(1)/lsq_top.odb lsq_top.def=$(1)/lsq_top.def lsq_top.gds=$(1)/lsq_top.gds \
+    lsq_top.lef=$(1)/lsq_top.odb,flow/handoff/abstract.tcl \
+    $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).lib=$(1)/lsq_top.odb+$(1)/lsq_top.spef+$(BANK_VIEW_DIR)/lsq_bank_$(corner).lib,$(top_view_scripts)) \
+    $(foreach name,lsq_top.v lsq_top.pg.v,$(name)=$(1)/lsq_top.odb,flow/handoff/netlist.tcl) \
+    $(foreach corner,$(HANDOFF_CORNERS),lsq_top_$(corner).spef=$(1)/lsq_top.def,flow/common/extract.tcl) \
     lsq_top_func.sdc=$(TOP_SDC)+$(TOP_FUNC_SDC) lsq_top_shift.sdc=$(TOP_SHIFT_SDC)
 
 bank_handoff_names := $(foreach entry,$(bank_handoff_files),$(firstword $(subst =, ,$(entry))))
-top_handoff_names  := $(foreach entry,$(top_handoff_files),$(firstword $(subst =, ,$(entry))))
+top_handoff_names  := $(foreach entry,$(call top_handoff_files,$(TOP_FINAL_DIR)),$(firstword $(subst =, ,$(entry))))
 
 $(BANK_HANDOFF)/manifest.txt: $(addprefix $(BANK_HANDOFF)/,$(bank_handoff_names)) flow/handoff/manifest.tcl
 	tclsh flow/handoff/manifest.tcl $(BANK_HANDOFF) lsq_bank $(HANDOFF_STAGE) $(bank_handoff_files)
 
-$(TOP_HANDOFF)/manifest.txt: $(addprefix $(TOP_HANDOFF)/,$(top_handoff_names)) flow/handoff/manifest.tcl
-	tclsh flow/handoff/manifest.tcl $(TOP_HANDOFF) lsq_top $(HANDOFF_STAGE) $(top_handoff_files)
+$(eval $(call top_handoff_rules,$(TOP_HANDOFF),$(TOP_FINAL_DIR),$(TOP_DIR),$(HANDOFF_STAGE)))
 
-handoff: $(BANK_HANDOFF)/manifest.txt $(TOP_HANDOFF)/manifest.txt
+# The top that the release delivers adds its manifest to the goal: in release 1.2 the top after ECO 1
+# (flow/eco1/eco1.mk), beside the 1.1 bank.
+handoff: $(BANK_HANDOFF)/manifest.txt
 .PHONY: handoff handoff-parasitics handoff-parasitics-lsq_bank handoff-parasitics-lsq_top handoff-parasitics-fails
