@@ -65,15 +65,19 @@ proc driver {net {master_pattern *}} {
     error "eco1: [$net getName] has no driver"
 }
 
-# the net behind the one inverter that a net feeds
-proc inverted {net} {
+# the first cell of a kind that reads a net, and the net on that cell's output
+proc reader {net master_pattern} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} {
-            return [net_of [$inst getName] Y]
+        if {[$iterm isInputSignal] && [string match $master_pattern [[$inst getMaster] getName]]} {
+            return [$inst getName]
         }
     }
-    error "eco1: no inverter on [$net getName]"
+    error "eco1: no $master_pattern reads [$net getName]"
+}
+
+proc inverted {net} {
+    return [net_of [reader $net INVx*] Y]
 }
 
 # edits
@@ -248,11 +252,9 @@ connect $out3_mux B2 [net_of $read_clear Y]
 
 # the core side: the destination register of the control word and its acknowledgement, without the core reset
 
-# Whether a net carries the top's first reset register through buffers and inverters: 1 for the register's true value
-# (high out of reset), 0 for its inverse, -1 for neither.
-proc reset_polarity {net} {
+# whether a net carries the top's first reset register, through buffers and inverters
+proc from_core_reset {net} {
     set reset [net_of {rst_q1$_DFF_P_} QN]
-    set polarity 0
     while {$net ne $reset} {
         set source ""
         foreach iterm [$net getITerms] {
@@ -260,63 +262,12 @@ proc reset_polarity {net} {
                 set source [[$iterm getInst] getName]
             }
         }
-        if {$source eq ""} {
-            return -1
-        }
-        set master [[[inst $source] getMaster] getName]
-        if {[string match INVx* $master]} {
-            set polarity [expr {1 - $polarity}]
-        } elseif {![string match BUFx* $master]} {
-            return -1
+        if {$source eq "" || ![regexp {^(BUF|INV)x} [[[inst $source] getMaster] getName]]} {
+            return 0
         }
         set net [net_of $source A]
     }
-    return $polarity
-}
-
-proc from_core_reset {net} {
-    return [expr {[reset_polarity $net] >= 0}]
-}
-
-# the core reset's true copy whose driver lies nearest an instance, among nets off the held layers
-proc reset_copy_near {target} {
-    lassign [$target getLocation] x y
-    set best ""
-    set best_distance 0
-    foreach net [$::block getNets] {
-        if {[$net isSpecial] || [reset_polarity_quick $net] != 1} {
-            continue
-        }
-        set source [inst [driver $net]]
-        lassign [$source getLocation] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best ne "" && $distance >= $best_distance} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL" && [llength [intersect [wire_layers $wire] $::held_layers]]} {
-            continue
-        }
-        set best $net
-        set best_distance $distance
-    }
-    if {$best eq ""} {
-        error "eco1: no true copy of the core reset"
-    }
-    return $best
-}
-
-# reset_polarity for any net, also one without a driver or with a driver of another kind
-proc reset_polarity_quick {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            if {![regexp {^(BUF|INV)x} [[[$iterm getInst] getMaster] getName]]} {
-                return -1
-            }
-            return [reset_polarity $net]
-        }
-    }
-    return -1
+    return 1
 }
 
 # the pin of a gate whose net carries the core reset; exactly one
@@ -363,7 +314,12 @@ set destination3 [use_spare $core_cluster sdff 2 {u_ring_node.u_control_crossing
 set drain_single [use_spare $core_cluster inv2 1 {destination_data[3] from its inverted output: drain_single}]
 set destination3_mux [use_spare $core_cluster ao22 3 {destination_data[3] next state}]
 connect $drain_single A [net_of $destination3 QN]
-connect $destination3_mux A1 $destination_load
+
+# The load condition's inverter is a small cell 150 um away, which the extra branch took past the slew limit; the
+# keep condition comes from an OA21x2, so the load condition is made again from it beside the register.
+set destination3_load [use_spare $core_cluster inv2 3 {destination_data[3] load condition}]
+connect $destination3_load A $destination_keep
+connect $destination3_mux A1 [net_of $destination3_load Y]
 connect $destination3_mux A2 [net_of $held3_value Y]
 connect $destination3_mux B1 [net_of $drain_single Y]
 connect $destination3_mux B2 $destination_keep
@@ -383,29 +339,8 @@ set issue_gate [driver $issue_low AO211x*]
 set slot_terms [driver [net_of $issue_gate C] OR2x*]
 set late_slot_terms [net_of $slot_terms B]
 
-# the gate of a given cell that a flop's inverted output feeds
-proc load_gate {flop master_pattern} {
-    foreach iterm [[net_of $flop QN] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match $master_pattern [[$inst getMaster] getName]]} {
-            return [$inst getName]
-        }
-    }
-    error "eco1: $flop feeds no $master_pattern"
-}
-set idle_low [net_of [load_gate {u_drain_seq.tag_busy[0]$_SDFFE_PP0P_} AND5x*] Y]
-set idle_high [net_of [load_gate {u_drain_seq.tag_busy[8]$_SDFFE_PP0P_} AND5x*] Y]
-
-# the first buffer's copy of a net
-proc buffered_copy {net} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
-            return [net_of [$inst getName] Y]
-        }
-    }
-    error "eco1: no buffer on [$net getName]"
-}
+set idle_low [net_of [reader [net_of {u_drain_seq.tag_busy[0]$_SDFFE_PP0P_} QN] AND5x*] Y]
+set idle_high [net_of [reader [net_of {u_drain_seq.tag_busy[8]$_SDFFE_PP0P_} QN] AND5x*] Y]
 
 # single_hold_q: drains outstanding or issue, as NAND(no drain outstanding, no issue). The inverted issue condition
 # comes from its first buffer, which keeps the new wire off the AO211's own net.
@@ -415,7 +350,7 @@ set single_hold_next [use_spare $core_cluster nand2 3 {single_hold_q next state}
 connect $idle A $idle_low
 connect $idle B $idle_high
 connect $single_hold_next A [net_of $idle Y]
-connect $single_hold_next B [buffered_copy $issue_low]
+connect $single_hold_next B [net_of [reader $issue_low BUFx*] Y]
 connect $single_hold D [net_of $single_hold_next Y]
 
 # the hold term, and the OR2 that joins it to the slot and tag terms
@@ -502,6 +437,15 @@ foreach entry $spare_map {
     lassign [[inst $name] getLocation] x y
     puts $report [format "%-28s %-22s %8.2f %8.2f  %s" $name [[[inst $name] getMaster] getName] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $role]
+}
+close $report
+# the used spare flops and the registers they became, for the equivalence check
+set report [open $::env(OUT_DIR)/registers.txt w]
+foreach entry $spare_map {
+    lassign $entry name role
+    if {[string match SDF* [[[inst $name] getMaster] getName]]} {
+        puts $report "$name $role"
+    }
 }
 close $report
 set report [open $::env(OUT_DIR)/changed_nets.txt w]

@@ -70,3 +70,25 @@ $(ECO1_REPORTS)/final.png: $(ECO1_FINAL_DIR)/lsq_top.def flow/top/picture.tcl
 eco1-route: $(ECO1_FINAL_DIR)/lsq_top.gds
 eco1-final-picture: $(ECO1_REPORTS)/final.png
 .PHONY: eco1-route eco1-final-picture
+
+# Slack into the drain issue registers and at the drn_ outputs, before and after the ECO, on the sign-off runs of the
+# 1.1 top and the ECO'd top in SIGNOFF_OUT, at SS and FF in the functional mode
+SIGNOFF_OUT ?= build/signoff
+eco1_path_libs = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIBS) \
+    $(BANK_VIEW_DIR)/lsq_bank_$(if $(filter SS,$(1)),slow,fast).lib
+
+eco1-paths:
+	mkdir -p $(ECO1_REPORTS)
+	status=0; \
+	for run in lsq_top lsq_top_eco1; do \
+	    for corner in SS FF; do \
+	        libs="$(call eco1_path_libs,SS)"; [ $$corner = FF ] && libs="$(call eco1_path_libs,FF)"; \
+	        LABEL=$$run CORNER=$$corner LIB_FILES="$$libs" NETLIST=$(SIGNOFF_OUT)/$$run/layout/final.v \
+	        SPEF=$(SIGNOFF_OUT)/$$run/parasitics/$$corner.spef SDC_FILES="$(TOP_SDC) $(TOP_FUNC_SDC)" \
+	            $(call pnr,flow/eco1/paths.tcl,$(ECO1_REPORTS)/paths-$$run-$$corner.log) || status=1; \
+	        grep '^eco1 paths:' $(ECO1_REPORTS)/paths-$$run-$$corner.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+.PHONY: eco1-paths
