@@ -56,9 +56,9 @@ reason = "request and acknowledgement of the control and status handshakes, each
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.u_control_crossing.held_data"]
-to = ["u_ring_node.u_control_crossing.destination_data"]
-reason = "the control word is held on ring_clk from the request until the acknowledgement, and loaded on core_clk only when the synchronized request toggles"
+from = ["u_ring_node.u_control_crossing.held_data", "spare_ring_node_sdff_2"]
+to = ["u_ring_node.u_control_crossing.destination_data", "spare_drain_seq_sdff_2"]
+reason = "the control word is held on ring_clk from the request until the acknowledgement, and loaded on core_clk only when the synchronized request toggles; ECO 1's bit 3 is held in spare_ring_node_sdff_2 (held_data[3]) and loaded into spare_drain_seq_sdff_2 (destination_data[3]), with the other bits"
 
 [[crossing]]
 scheme = "qualified"
