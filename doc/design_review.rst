@@ -354,3 +354,66 @@ gives the release 1.1 run (runs/release.rst) that covers each.
 
 Each bench run named above passes on the frozen RTL (sign-off bench check at both levels), and the models pass
 (model/README.rst). R14 is covered by the top's IR check in its whole sign-off run (runs/).
+
+ECO 1 findings
+--------------
+
+ECO 1 (doc/plan.rst, ECO 1) was read before its design work by a reader who had the requirements, the whole plan with
+its ECO section, and the 1.1 ring node, handshake, drain sequencer, reset-from-unknown bench and spare-cell notes, and
+who worked cases through them. E5 came from the ECO's own layout runs, in a part that reading had not reached. The
+state column gives the run that covers each (runs/eco1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - E1
+     - With the core side's CTRL copy off the core reset it is unknown from power-up until first loaded. In the 1.1
+       reset-from-unknown bench ``core_rst_n`` rises at 3.5 ns and ``ring_rst_n`` at 15 ns, and a forwarding load at
+       about 8.3 ns makes ``forward_disable``, the bank's replay and ``res0_hit`` unknown; a drain issued then with one
+       outstanding corrupts the tag state.
+     - serious
+     - A power-up order in the interface: ``core_rst_n`` low until the ring's cleared word has crossed, at most 80
+       core cycles after ``ring_rst_n`` rises. The benches and the reset-from-unknown check follow it.
+     - ``make reset-x-lsq_top_eco1``; the patched bench's power-up in every run
+     - open
+   * - E2
+     - The crossing stops during a core reset in 1.1. A CTRL write of 0x08 during a 200-cycle core reset reaches the
+       core side 25 to 35 cycles after the readies rise, so stores presented at once drain two or more at a time, and
+       a set ``forward_disable`` is ignored the same way.
+     - serious
+     - The acknowledgement flop also leaves the core reset and follows the synchronized request, a rewire with no new
+       cell.
+     - the patched bench's CTRL write during a 200-cycle core reset, failing on 1.1 (``make eco1-base-bench``)
+     - open
+   * - E3
+     - A base run with a core reset longer than one handshake round shows no window, because the copy is loaded in
+       the first cycle after the reset register releases, before any ready rises.
+     - minor
+     - The base runs use a 4-cycle core reset with ``forward_disable`` set, and a CTRL write during a 200-cycle reset.
+     - ``make eco1-base-bench``, both runs failing on the 1.1 RTL
+     - open
+   * - E4
+     - With the bit set while 16 drains are outstanding, all 16 stay unacknowledged until acknowledged, and the core
+       sees the bit one crossing after the ring's response. Fences with W in their predecessor set then wait for
+       drains one at a time, so the 8 barriers fill and ``fence_ready`` falls.
+     - minor
+     - The interface says the limit holds once the earlier drains are acknowledged, gives the crossing delay, and says
+       that ordering records can stall.
+     - the patched bench's runs that set the bit with 16 outstanding, and fences, releases and atomics under the mode
+     - open
+   * - E5
+     - The drain gate taken from ``drains_outstanding`` in the same cycle missed setup by 230 ps on the router's
+       extraction of the ECO'd top: the tag registers lie 150 um from the issue logic, and the spares are small RVT
+       cells off the path.
+     - serious
+     - ``single_hold_q`` registers "a drain outstanding or issued", which covers every cycle with one outstanding and
+       holds issue at most one cycle longer. The hold term joins the issue logic at an input with 143 ps of slack.
+     - the ECO's own timing and sign-off's slack check on the ECO'd top; the patched bench's single drain runs
+     - open

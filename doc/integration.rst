@@ -149,6 +149,12 @@ Each clock domain has its own synchronous, active-low reset, sampled on its own 
    control word to the core side, which takes at most 80 core cycles after ``ring_rst_n`` rises. Until then forwarding
    and parity injection follow an undefined word.
 
+From release 1.2 the core side's copy of the control word has no reset, so power-up follows an order: release
+``ring_rst_n`` first, and keep ``core_rst_n`` low for at least 80 core cycles after ``ring_rst_n`` rises, until the
+cleared word has crossed. Later core resets need no such wait. A core reset leaves the copy as it is, so every CTRL bit
+(``forward_disable`` and ``drain_single`` among them) holds from the first cycle after it, and a CTRL write during a core
+reset crosses as it would outside one.
+
 The two resets are independent. A core reset empties the queues and the outstanding drains but keeps the ring
 registers, and a ring reset clears the control word while core traffic goes on. The L1 must be reset with the core,
 because no acknowledgement of a drain from before a core reset may arrive after it. The rules for each domain alone
@@ -368,12 +374,38 @@ After such an ECO, the level's equivalence, timing and layout checks run again o
 ``make spares-lsq_bank`` or ``make spares-lsq_top`` will report the used spares as connected. Those must then be
 taken out of the level's spare settings, so that the check describes what is left.
 
+ECO 1 (release 1.2) used 22 of the top's spares: 13 of the ring node's cluster and 9 of the drain sequencer's
+(doc/plan.rst, ECO 1, lists each). It joined its four used flops to the scan chains, which a fix can do with
+metal alone by cutting a link between two neighbours on the same clock. 308 spares are left at the top, and every
+bank cluster is untouched. ``flow/eco1/settings.tcl`` lists the used ones, and ``make spares-lsq_top_eco1`` checks
+the rest.
+
+.. list-table:: Top spares left after ECO 1
+   :header-rows: 1
+
+   * - Cluster
+     - Left
+   * - ring_node
+     - 4 sdff, 3 nand2, 4 nor2, 2 and2, 3 or2, 4 xor2, 4 aoi21, 3 aoi22, 3 oai21, 4 oai22, 2 ao22, 2 inv2, 3 inv4,
+       4 buf2, 4 buf4, 4 tielo (53 cells)
+   * - drain_seq
+     - 4 sdff, 3 nand2, 3 nor2, 3 and2, 4 or2, 4 xor2, 4 aoi21, 4 aoi22, 4 oai21, 4 oai22, 3 ao22, 2 inv2, 4 inv4,
+       4 buf2, 3 buf4, 4 tielo (57 cells)
+   * - steer, fence_tracker, return
+     - all 66 of each
+
 Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each level into ``build/handoff/``, each with a manifest of every file, its
 source, the stage (the ECO database), the commit and the corners. The bank's folder also holds the macro-set script,
 the register file's views that it writes, and the rebank note (doc/rebank.rst).
+
+Release 1.2 delivers the top after ECO 1, in ``build/handoff/lsq_top_eco1/``, beside the 1.1 bank in
+``build/handoff/lsq_bank/``. The ECO changed metal and vias below M7 alone, so the top's outline, pins and obstructions
+are those of 1.1. ``make handoff`` compares the ECO'd top's LEF with the 1.1 top's pin by pin and obstruction by
+obstruction, and fails on any difference. The file is not the same to the byte, because the supply pins come first in
+it. The 1.1 top's own views are no longer built by ``make handoff``.
 
 .. list-table::
    :header-rows: 1

@@ -311,6 +311,15 @@ drain to the same line is unacknowledged. An SC or AMO drains as soon as the ret
 data have arrived (all older stores ahead of it), and the L1 returns its value or status to the core, not through this
 block.
 
+From release 1.2, CTRL bit 3 ``drain_single`` limits the drains to one at a time. While the core side sees the bit set,
+a drain is issued (takes a tag) only when no drain is outstanding and none was outstanding or issued in the cycle
+before. A drain is outstanding from the cycle its tag is taken to the cycle after its ``ack_`` transfer. Drains that
+are outstanding when the bit arrives complete as usual, and once they are acknowledged at most one drain is
+unacknowledged at the ports. The next drain is issued three cycles after the ``ack_`` transfer at the earliest. The
+test is made at issue, never at the port: a drain already presented keeps ``drn_valid`` high until its transfer.
+Clearing the bit allows 16 outstanding drains again from the cycle in which the core side sees it. Loads, forwarding
+and snoops are not held by the mode.
+
 Ordering records
 ----------------
 
@@ -338,6 +347,10 @@ while two are free.
 
 The record of an AMO or SC with acquire is complete only after the AMO's acknowledgement, because the ROB retires an
 atomic only after the L1 answers it.
+
+In single drain mode (from release 1.2) a fence whose predecessor set holds W, and a release, wait for the older stores'
+drains one round trip at a time. Records then stay longer, the 8 barriers can fill, and ``fence_ready`` can fall while
+loads, forwarding and snoops go on.
 
 Flows that meet
 ---------------
@@ -415,6 +428,16 @@ port transfers.
        ``clear_error``.
    * - Two writes to CTRL while the control word is crossing
      - The core side may never see the first value. It always ends with the last value written.
+   * - ``drain_single`` set while drains are outstanding (from release 1.2)
+     - They complete as usual, up to 16 of them. No drain is issued until every one of them is acknowledged, and from
+       then on at most one drain is unacknowledged.
+   * - ``drain_single`` arriving while a drain is presented (``drn_valid`` high, ``drn_ready`` low)
+     - The drain stays presented, with ``drn_valid`` high, until its transfer. It counts as outstanding.
+   * - ``drain_single`` cleared while a drain is outstanding
+     - Drains are issued again without waiting for its acknowledgement, up to 16 outstanding.
+   * - CTRL write during a core reset (from release 1.2)
+     - The write crosses as outside a reset, and the core side holds the new word from the first cycle after the reset
+       if it has crossed by then.
    * - A ring packet that arrives while the node still holds the previous one
      - ``ring_in_ready`` falls after the third byte of a packet and rises again once the previous outgoing packet has
        left and this one has moved to the output, so the node holds one packet in and one out. No byte is dropped, and
@@ -451,16 +474,26 @@ Resets
 cycle after ``core_rst_n`` is first sampled low, and stays low until every stage has left reset, two cycles after the
 first register releases. A transfer in the cycle in which ``core_rst_n`` is first sampled low is discarded. A core reset
 alone empties the load and store queues, the commit-order queue, the ordering barriers and the outstanding drains, and
-clears the core-side status. It leaves the ring registers alone. The ring node sends the whole control word to the core
-side again once the core reset has ended.
+clears the core-side status. It leaves the ring registers alone.
+
+In release 1.1 a core reset also clears the core side's copy of CTRL and stops the crossing, and the ring node sends the
+whole control word to the core side again once the core reset has ended, a full handshake round later (25 to 35 core
+cycles). Until then the copy reads zero, or the word from before a CTRL write made during the reset. From release 1.2
+the core reset leaves the copy alone and the crossing runs through it, so every CTRL bit holds from the first cycle
+after a core reset, and a CTRL write during a core reset reaches the core side as it would outside one.
 
 ``ring_rst_n`` resets only the ring node's registers on ``ring_clk``, which clears the control word. The ring node sends
 the cleared control word to the core side once the ring reset has ended. Core traffic goes on throughout.
 
-After power-up the ring side holds an undefined control word until its first reset, and it sends that word to the core
-side like any other once the core reset has ended. Forwarding and parity injection are therefore undefined until the
-cleared word has crossed, which takes at most 80 core cycles after ``ring_rst_n`` rises. The testbench accepts either
+After power-up the ring side holds an undefined control word until its first reset. In release 1.1 it sends that word
+to the core side like any other once the core reset has ended, so forwarding and parity injection are undefined until
+the cleared word has crossed, at most 80 core cycles after ``ring_rst_n`` rises, and the testbench accepts either
 outcome for that long.
+
+From release 1.2 the core side's copy has no reset of its own, so power-up needs an order: ``ring_rst_n`` is released
+first, and ``core_rst_n`` stays low until the ring's cleared word has crossed, which takes at most 80 core cycles after
+``ring_rst_n`` rises. Holding ``core_rst_n`` low for those 80 cycles is enough. A core reset released earlier leaves the
+copy undefined, and forwarding, parity injection and the drain limit with it, until the cleared word arrives.
 
 Ring
 ----
@@ -487,7 +520,8 @@ The command byte is ``{write, register[6:0]}``. For a read the data byte is igno
      - read, write
      - bit 0 ``inject_parity``: while set, every store-data write stores parity bit 0 inverted. Bit 1
        ``forward_disable``: loads that would hit replay instead. Bit 2 ``clear_error``: while set, the sticky error
-       bits are held clear. Bits 7:3 read zero.
+       bits are held clear. Bit 3 ``drain_single``, from release 1.2: one drain outstanding at a time (see Stores).
+       Bits 7:4 read zero (bits 7:3 in release 1.1).
    * - 0x01
      - STATUS
      - read
@@ -501,8 +535,11 @@ The command byte is ``{write, register[6:0]}``. For a read the data byte is igno
      - read
      - zero; writes are ignored
 
-CTRL lives on ``ring_clk`` and reaches the core side through a handshake crossing, a few ring cycles after a write.
-STATUS is copied the other way in the same manner.
+CTRL lives on ``ring_clk`` and reaches the core side through a handshake crossing that runs all the time. The crossing
+samples the word once a round, every six ring cycles, and the core side loads it three to four core cycles after the
+sample. A write takes effect on the ring side in the cycle in which the node starts its response (``ring_out_valid``
+rises), and the core side sees it between one ring cycle and six ring cycles plus four core cycles after that, 34 ns at
+the nominal clocks. STATUS is copied the other way in the same manner.
 
 Parity
 ------

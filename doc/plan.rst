@@ -526,3 +526,88 @@ the drain sequencer's staging clock gate. That gate drove all 131 staging regist
 before them. The staging registers now sit behind four gates with the same enable (commit 75e64a9). A first attempt,
 which opened the gate on the head slot alone and selected the load at the registers (commit 15d8087), put
 ``drn_ready`` on 131 select inputs and left the top's detailed routing stalled, so it was replaced.
+
+ECO 1
+-----
+
+Release 1.1 is the frozen design. Its RTL, testbench, constraints and flow stay as they are, and make still rebuilds
+both 1.1 databases, to the byte (runs/eco1.rst). ECO 1 is the first functional change after release, made as a late
+change to a production block is made: metal and vias only, on the 1.1 top's final database, with the top's spare
+cells. The bank does not change. The change itself is in the interface (doc/interface.rst, Stores, Resets and Ring):
+CTRL bit 3 ``drain_single``, and the core side's copy of CTRL kept through a core reset, with a power-up order.
+
+The RTL change and the testbench change are patches, ``eco/eco1/rtl.patch`` and ``eco/eco1/tb.patch``. ``make
+eco1-sources`` copies ``rtl/`` and ``tb/`` to ``build/eco1/`` and applies them there, and fails if a patch does not
+apply exactly. The patched RTL is synthesized as the top is (``make eco1-synth``), only for the equivalence checks and
+sign-off's ``files.synth``. The patched RTL holds these changes:
+
+* ``lsq_ring_node``: CTRL is four bits, bit 3 read and written like the others, and the node has a ``drain_single``
+  output.
+* ``lsq_handshake``: a parameter ``DESTINATION_RESET``. The control word's crossing sets it to 0, so its destination
+  word and acknowledgement run on through a core reset. The acknowledgement then simply follows the synchronized
+  request.
+* ``lsq_drain_seq``: the issue condition gains ``!(drain_single && single_hold_q)``, where ``single_hold_q`` registers
+  "a drain outstanding or issued".
+
+The plan of the change gave the drain gate as one term on the existing ``drains_outstanding``. On the 1.1 layout the
+tag registers stand 150 um east of the issue logic, and that term, taken in the same cycle through spare cells, missed
+setup by 230 ps on the router's extraction (runs/eco1.rst). A drain is outstanding in a cycle only if one was
+outstanding or issued in the cycle before, so a register of the two covers every cycle in which one is outstanding,
+and holds issue for at most one cycle more, after the last acknowledgement. Only register outputs then reach the
+issue logic.
+
+The ECO stage (``make eco1-route``) runs on the 1.1 top's final DEF and writes ``build/lsq_top_eco1/``:
+
+1. ``flow/eco1/edit.tcl`` maps the changed cones onto spares, finding each existing net from a named register of the
+   1.1 netlist and the cells around it, and fails if those cells are not of the expected kind. It rewires the core
+   reset off the control word's destination, joins the used spare flops to the scan chains and lists the nets whose
+   pins changed.
+2. ``flow/eco1/route.tcl`` routes those nets alone, on M2 to M6, in a scratch session in which every other net is a
+   special net of fixed shapes, so the router cannot move any of them. A changed net with wires on M7 or above would
+   stop the stage, since it would have to be routed again there.
+3. ``flow/eco1/splice.tcl`` puts the routed nets into the edited DEF, and ``flow/eco1/final.tcl`` writes the
+   database, DEF and netlist, runs the router's and the antenna check and times both modes. The GDS merges the 1.1
+   bank's.
+
+The ring side's three registers and gates come from the ring node's cluster, whose flops hang on the ring clock mux.
+The core side's two registers and gates come from the drain sequencer's cluster, beside the tag registers, and the
+OR2 that joins the hold term to the issue logic from the ring node's cluster, which lies beside that wire.
+
+.. list-table:: Spare cells used by ECO 1
+   :header-rows: 1
+
+   * - Spare
+     - Becomes
+   * - ``spare_ring_node_sdff_1``, ``_ao22_1``, ``_and2_1``, ``_inv4_4``
+     - ``u_ring_node.control[3]``, its next state (AO22 as a mux, AND2 for the ring reset) and its true value
+   * - ``spare_ring_node_sdff_2``, ``_ao22_2``, ``_and2_2``, ``_inv2_2``
+     - ``u_ring_node.u_control_crossing.held_data[3]``, its next state and its true value
+   * - ``spare_ring_node_aoi22_1``, ``_nand2_1``, ``_oai21_2``, ``_inv2_1``
+     - bit 3 of a CTRL response: ``in_value[3]`` or ``control[3]``, cleared into the complement of the old response
+       bit that ``out_value[3]`` loads
+   * - ``spare_drain_seq_sdff_2``, ``_ao22_3``, ``_inv2_1``, ``_inv2_3``
+     - ``u_ring_node.u_control_crossing.destination_data[3]``, its next state, ``drain_single``, and the load condition
+       made again beside it from the keep condition, whose own inverter is 150 um away and too small for the branch
+   * - ``spare_drain_seq_sdff_3``, ``_and2_4``, ``_nand2_3``
+     - ``u_drain_seq.single_hold_q`` and its next state
+   * - ``spare_drain_seq_nor2_1``, ``_buf4_4``, ``spare_ring_node_or2_2``
+     - ``drain_single && single_hold_q``, its drive, and the OR into the issue logic's slot and tag term
+
+Three rewires take the core reset off the control word's destination, with no cell. The load condition's OR3 and the
+acknowledgement's NOR2 take a second copy of one of their other inputs on their reset pin, and the keep condition's
+OA21 takes the OR3's output in place of the reset. The four used flops join the chains next to a neighbour on the
+same clock: the ring side's two between ``held_data[2]`` and the acknowledgement synchronizer, and each core side flop
+beside its nearest scan flop on its leaf. The top's chains grow from 1,184 or 1,185 flops to at most 1,187.
+
+The nets that the ECO routes again are those whose pins change, 56 in all. 22 are new, one on the output of each used
+spare. 34 exist in 1.1: 21 gain a pin (the inputs that the new cones read, the scan enables of the used flops, and the
+two nets that take the place of the reset), 9 lose pins (the two reset nets taken off the destination and seven tie
+nets of the two clusters), and 4 do both (two chain links, and two nets whose old reader now reads a spare).
+This count is the ECO's ``nets_rerouted`` goal.
+
+The ECO has its own sign-off configuration, ``signoff/lsq_top_eco1.toml``, on the locked limits of the top under the
+ECO's name. Its ``[frozen]`` table starts from the 1.1 top's final DEF of the same build, keeps the base layers (every
+cell, its place, fill), pins, pin order, outline and ports, and holds M7 to M9 and the vias V6 to V9. Its goals hold
+cells added, removed, resized and moved at 0 and nets rerouted at 56. The bench and design description are those of
+the patched copies (``designs/lsq_top_eco1.json``). The used spares leave the ECO'd level's spare settings
+(``flow/eco1/settings.tcl``), and the spare check passes on the rest.
