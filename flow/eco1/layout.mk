@@ -67,8 +67,15 @@ $(ECO1_REPORTS)/final.png: $(ECO1_FINAL_DIR)/lsq_top.def flow/top/picture.tcl
 	    $(call view,flow/top/picture.tcl,$(ECO1_REPORTS)/final_picture.log) \
 	    || { tail -20 $(ECO1_REPORTS)/final_picture.log; exit 1; }
 
+# the changed nets alone, around the spine's middle and the channel down to the ring node
+$(ECO1_REPORTS)/eco_nets.png: $(ECO1_FINAL_DIR)/lsq_top.def flow/eco1/picture.tcl
+	DEF_FILE=$(ECO1_FINAL_DIR)/lsq_top.def CHANGED_NETS=$(ECO1_DIR)/changed_nets.txt IMAGE=$@ TECH_LEF=$(TECH_LEF) \
+	    SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" \
+	    $(call view,flow/eco1/picture.tcl,$(ECO1_REPORTS)/eco_nets_picture.log) \
+	    || { tail -20 $(ECO1_REPORTS)/eco_nets_picture.log; exit 1; }
+
 eco1-route: $(ECO1_FINAL_DIR)/lsq_top.gds
-eco1-final-picture: $(ECO1_REPORTS)/final.png
+eco1-final-picture: $(ECO1_REPORTS)/final.png $(ECO1_REPORTS)/eco_nets.png
 .PHONY: eco1-route eco1-final-picture
 
 # Slack into the drain issue registers and at the drn_ outputs, before and after the ECO, on the sign-off runs of the
