@@ -298,3 +298,34 @@ The record of each run is the file named in the first column.
      - none
      - 0 judged
      - 9,239 and 100,893 (die)
+   * - eco1.rst (ECO 1 attempts 1 to 4)
+     - 1f3250a and later, uncommitted stage edits
+     - lsq_top_eco1
+     - ECO stage, router's extraction; the drain gate's timing
+     - -205.3, -229.0, -90.9, -78.0
+     - -24,193 at worst
+     - +10.6
+     - none (scratch route)
+     - 0 after spare choice
+     - 1.1 top, no cell added
+   * - eco1.rst (ECO 1 attempts 6 to 8)
+     - 8023c78
+     - lsq_top_eco1
+     - ECO stage, router's extraction
+     - -16.4, then +15.0
+     - -45, then 0
+     - +10.6
+     - none (scratch route)
+     - 0
+     - 1.1 top, no cell added
+   * - eco1.rst (first whole sign-off of the ECO'd top)
+     - 51a2edf
+     - lsq_top_eco1
+     - whole sign-off, 30 passed, record failed for want of a row
+     - +29.2
+     - 0
+     - +6.4 (shift FF)
+     - none
+     - 0 judged (207 of 1,032 windows)
+     - 100,893 (die), 56 nets rerouted
+

@@ -199,6 +199,16 @@ outside the list, and sign-off's frozen check finds no change on the held layers
            pass layer/M7: 0 changes   (M8, M9, V6, V7, V8 and V9 alike)
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=56
 
+Scan
+----
+
+The four used flops joined the chains: the ring side's two between ``held_data[2]`` and the acknowledgement
+synchronizer of the control word, each core side flop beside its nearest scan flop on its own leaf. ``make
+targets-lsq_top_eco1`` reads chains of 1,184, 1,186, 1,186 and 1,185 flops (1.1: 1,184 to 1,185), and ``make
+scan-shift-lsq_top_eco1`` shifts 68 chains and 47,685 scan flops through (1.1: 47,681). The worst hold through a used
+flop's scan input is +18.9 ps at FF in the shift mode, on the router's extraction (``reports/eco1_shift.rpt``), from
+``spare_drain_seq_sdff_3`` to ``spare_drain_seq_sdff_2``.
+
 Equivalence
 -----------
 
