@@ -36,3 +36,23 @@ lsq_top,setup_slack_ns,0.02918
 lsq_top,synth_cells,18236
 lsq_top,timed_endpoints,32088
 lsq_top,wire_length_um,766043
+lsq_top_eco1,bench_drains_per_kcycle,1000
+lsq_top_eco1,bench_forward_latency_cycles,7
+lsq_top_eco1,bench_forwards_per_kcycle,1000
+lsq_top_eco1,bench_load_searches_per_kcycle,2000
+lsq_top_eco1,bench_single_drains_per_kcycle,62
+lsq_top_eco1,bench_snoops_per_kcycle,1000
+lsq_top_eco1,bench_store_searches_per_kcycle,1000
+lsq_top_eco1,cell_area_um2,4614.91
+lsq_top_eco1,core_area_um2,95963.8
+lsq_top_eco1,die_area_um2,100893
+lsq_top_eco1,excepted_endpoints,34
+lsq_top_eco1,exceptions,7
+lsq_top_eco1,hold_slack_ns,0.006412
+lsq_top_eco1,max_delays_ns,0.869
+lsq_top_eco1,period_ns,0.869
+lsq_top_eco1,power_mw,132.283
+lsq_top_eco1,setup_slack_ns,0.02918
+lsq_top_eco1,synth_cells,18217
+lsq_top_eco1,timed_endpoints,32108
+lsq_top_eco1,wire_length_um,767860
