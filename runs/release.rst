@@ -5,6 +5,167 @@ A release is named by its commit. Its release run is one ``make signoff`` on a c
 empty build folder, on the project's machine, followed by ``signoff run --release`` at each level on the same layouts
 and ``make handoff`` on the same checkout.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 12405fc. It is release 1.1 with ECO 1 (doc/plan.rst, ECO 1; runs/eco1.rst): the single drain
+mode and the control word kept through a core reset, made on the 1.1 top's spare cells with metal and vias alone. The
+bank and the 1.1 top are rebuilt from the frozen sources as they were; the ECO'd top, ``lsq_top_eco1``, is the
+released top.
+
+The run
+~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 THREADS=8`` ran on a clean clone of 12405fc, with the project's
+shared folder beside it and an empty build folder, from 10:34 to 12:57 (2 h 23 min). It rebuilt both 1.1 levels to
+GDS, applied ECO 1 and synthesized the patched RTL, ran the whole sign-off of lsq_bank, lsq_top and lsq_top_eco1 in
+turn, and then the project's checks on the released layouts (``RELEASE EXIT 0``: every step passed).
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lsq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS lsq_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The rebuilt final DEFs of the bank and the 1.1 top are the same to the byte as those of the 1.1 release run (md5
+f30fcf26... and c8ebfa2a...), and the ECO'd top's final DEF is the same as the one of the ECO's development runs
+(2bd67378...). The lock check passed at every level. The die_area_um2 goals were in force, and the ECO'd top's frozen
+goals held: no cell added, removed, resized or moved, 56 nets rerouted, nothing changed on the base layers or on M7 to
+M9 and V6 to V9. The drc check judged no marker on 36 of the bank's 100 windows and 207 of each top's 1,032. Global
+routing ended without overflow at both 1.1 levels, and the ECO routes in a session whose only nets to route are the
+56 changed ones. The record check wrote runs/signoff.csv, committed from this run: the bank's and the 1.1 top's figures
+are those of 1.1 to the digit, and the ECO'd top has rows of its own. signoff/pending is empty.
+
+The project's checks on the released layouts, all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - lsq_bank
+     - lsq_top_eco1
+   * - targets, closure
+     - 0 failed, 0 failed
+     - 0 failed (chains 1,184, 1,186, 1,186, 1,185), 0 failed
+   * - spares
+     - PASS, 306 in 9 clusters
+     - PASS, 308 left in 5 clusters, 22 used
+   * - scan shift
+     - 8 chains, 5,368 flops
+     - 68 chains, 47,685 flops
+   * - reset from unknown
+     - 280 checks known (synthesized netlist)
+     - 2,495 checks known (patched RTL, in the power-up order)
+   * - equivalence
+     - EQUIVALENT, 17 s
+     - patched synthesis to patched RTL EQUIVALENT, 8 s; ECO'd netlist to patched synthesis EQUIVALENT, 4 s
+   * - scan enable, shift SS and FF
+     - setup +6,787.5 ps, hold +49.0 ps
+     - setup +5,986.3 ps, hold +51.6 ps; flat setup +5,991.8 ps, hold +49.2 ps
+   * - views against sign-off
+     - PASS at SS and FF
+     - PASS at SS and FF, at most +0.3 ps optimistic; most pessimistic 11.1 ps at ``ring_out_ready``, as in 1.1
+
+Flat timing of the ECO'd top with the eight 1.1 bank copies, from their final netlists and sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, 1.2 (1.1)
+     - Hold, 1.2 (1.1)
+   * - func SS
+     - +5.7 ps (+18.5)
+     - +22.1 ps (+22.7)
+   * - func FF
+     - +175.4 ps
+     - +4.5 ps (+4.9)
+   * - shift SS
+     - +5,991.8 ps
+     - +24.6 ps
+   * - shift FF
+     - +6,851.7 ps
+     - +4.5 ps (+4.5)
+
+The flat setup at SS fell from +18.5 to +5.7 ps. The worst path is now a bank's scan output in the functional mode,
+``u_bank5``'s last chain flop to ``scan_out[47]``, whose launch is as in 1.1 (434.2 ps of clock). The port budget
+counts from a register at the mean clock arrival, and that register is now ``u_bank6``'s ``entry_kind_q[0]`` in place
+of 1.1's ``u_bank5/u_result.stage4_mask_q[3]``. Against the 1.1 reference the same path has +36.5 ps, with 39.5 ps of
+clock path in common with its launch in ``u_bank5``; against the new one in ``u_bank6`` it has 9.4 ps in common and
+0.6 ps less latency, which is the whole loss of 30.8 ps (the 1.1 figure of this path is from a flat run of the 1.1
+sign-off netlists and parasitics with a report to that port). The four flops that ECO 1 put to use now count among the
+registers that set the mean, which is the only clock-side change of the ECO, so they moved the reference. The top
+alone, on the bank's view, went from +21.7 to +24.5 ps, and sign-off's own timing of the ECO'd top is that of 1.1
+(+29.2 ps).
+
+Slack of the paths the ECO touched, before (the 1.1 top) and after, on sign-off's netlists and parasitics (``make
+eco1-paths`` in the release checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - 1.1 top, SS / FF
+     - ECO'd top, SS / FF
+   * - into the drain issue registers, setup
+     - +45.1 / +196.8 ps
+     - +48.0 / +196.9 ps
+   * - into the drain issue registers, hold
+     - +62.7 / +26.6 ps
+     - +62.7 / +26.6 ps
+   * - at the ``drn_`` outputs, setup
+     - +86.0 / +256.7 ps
+     - +88.7 / +256.7 ps
+   * - at the ``drn_`` outputs, hold
+     - +120.6 / +49.0 ps
+     - +122.8 / +48.8 ps
+
+``make handoff handoff-parasitics handoff-parasitics-lsq_top_eco1 THREADS=4`` on the same checkout took 2 min 57 s and
+passed. It delivered the 1.1 bank and the ECO'd top; the ECO'd top's LEF holds the 1.1 top's 918 pins and
+obstructions, and both delivered SPEFs equal sign-off's (no net and none of the worst 100 paths more than 5% off). The
+manifests name commit 12405fc "with local changes to runs/signoff.csv", the record that the run had just written.
+
+Figures that moved from 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 top
+     - ECO'd top
+     - Cause
+   * - hold, FF, functional and shift
+     - +7.3 and +6.8 ps
+     - +6.9 and +6.4 ps
+     - on a port path from ``scan_in[2]``; the port reference moved with the four used flops, as above
+   * - flat setup, SS
+     - +18.5 ps
+     - +5.7 ps
+     - the port reference, as above
+   * - synthesized cells (files.synth)
+     - 18,236
+     - 18,217
+     - the patched RTL's own synthesis, for equivalence only; the layout keeps the 1.1 cells
+   * - wire length
+     - 766,043 um
+     - 767,860 um
+     - the 56 rerouted nets, 1,817 um more
+   * - scan chains
+     - 1,184 to 1,185
+     - 1,184 to 1,186
+     - the four used flops joined the chains
+   * - timed endpoints, exceptions' endpoints
+     - 32,088, 32
+     - 32,108, 34
+     - the used flops' pins; the two crossing flops under the handshake's entry
+   * - spares
+     - 330
+     - 308
+     - 22 used by ECO 1
+
+Cells, outline, utilization, SLVT share (18.2%), power (132.28 mW) and static IR drop are those of 1.1.
+
 Release 1.1
 -----------
 
