@@ -382,7 +382,8 @@ state column gives the run that covers each (runs/eco1.rst).
      - A power-up order in the interface: ``core_rst_n`` low until the ring's cleared word has crossed, at most 80
        core cycles after ``ring_rst_n`` rises. The benches and the reset-from-unknown check follow it.
      - ``make reset-x-lsq_top_eco1``; the patched bench's power-up in every run
-     - open
+     - closed: 2,495 checks known in the power-up order in the release 1.2 run; fails in the 1.1 order
+       (``make reset-x-lsq_top_eco1-unordered-fails``, in CI)
    * - E2
      - The crossing stops during a core reset in 1.1. A CTRL write of 0x08 during a 200-cycle core reset reaches the
        core side 25 to 35 cycles after the readies rise, so stores presented at once drain two or more at a time, and
@@ -391,14 +392,14 @@ state column gives the run that covers each (runs/eco1.rst).
      - The acknowledgement flop also leaves the core reset and follows the synchronized request, a rewire with no new
        cell.
      - the patched bench's CTRL write during a 200-cycle core reset, failing on 1.1 (``make eco1-base-bench``)
-     - open
+     - closed: fails on 1.1 at cycle 324, readies + 12; ``test=resets`` passes in the release 1.2 run
    * - E3
      - A base run with a core reset longer than one handshake round shows no window, because the copy is loaded in
        the first cycle after the reset register releases, before any ready rises.
      - minor
      - The base runs use a 4-cycle core reset with ``forward_disable`` set, and a CTRL write during a 200-cycle reset.
      - ``make eco1-base-bench``, both runs failing on the 1.1 RTL
-     - open
+     - closed: the 4-cycle reset fails on 1.1 at cycle 247, readies + 9 (runs/eco1.rst)
    * - E4
      - With the bit set while 16 drains are outstanding, all 16 stay unacknowledged until acknowledged, and the core
        sees the bit one crossing after the ring's response. Fences with W in their predecessor set then wait for
@@ -407,7 +408,7 @@ state column gives the run that covers each (runs/eco1.rst).
      - The interface says the limit holds once the earlier drains are acknowledged, gives the crossing delay, and says
        that ordering records can stall.
      - the patched bench's runs that set the bit with 16 outstanding, and fences, releases and atomics under the mode
-     - open
+     - closed: ``test=single_drain`` passes in the release 1.2 run, ``fence_ready`` low for 353 cycles
    * - E5
      - The drain gate taken from ``drains_outstanding`` in the same cycle missed setup by 230 ps on the router's
        extraction of the ECO'd top: the tag registers lie 150 um from the issue logic, and the spares are small RVT
@@ -416,4 +417,4 @@ state column gives the run that covers each (runs/eco1.rst).
      - ``single_hold_q`` registers "a drain outstanding or issued", which covers every cycle with one outstanding and
        holds issue at most one cycle longer. The hold term joins the issue logic at an input with 143 ps of slack.
      - the ECO's own timing and sign-off's slack check on the ECO'd top; the patched bench's single drain runs
-     - open
+     - closed: sign-off's setup +29.2 ps on the ECO'd top, the 1.1 top's own; drain issue registers +48.0 ps at SS
