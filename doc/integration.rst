@@ -5,8 +5,10 @@ Inshore-LSQ is a hard block, ``lsq_top``, placed once per core: eight hardened `
 of four, with the top's logic in a 44 um spine between them (Inshore-LSQ plan, Floorplan). The chip sees one
 rectangle of 422.712 x 238.680 um with its signal pins on all four edges and its supply on M9. The rules at the ports
 are in the interface specification (doc/interface.rst). This page gives what is needed to place, clock, power, test
-and time the block. It describes release 1.1, and every figure comes from that release's run (runs/release.rst) on
-commit ace5b9a unless another run is named.
+and time the block. It describes release 1.2, the 1.1 bank with the 1.1 top after ECO 1. The ECO changed no cell,
+pin, clock net or layer from M7 up, so the outline, pins, clock latencies, power and IR figures below are the 1.1
+release run's (runs/release.rst, commit ace5b9a), which the release 1.2 run repeats (commit 12405fc) unless another run
+is named. The ECO'd top's timing, scan and spare figures are given where they differ.
 
 Outline and pins
 ----------------
