@@ -120,6 +120,16 @@ eco1-paths`` in the release checkout):
      - +120.6 / +49.0 ps
      - +122.8 / +48.8 ps
 
+Then ``signoff run signoff/NAME.toml --release -j 12`` ran on the same checkout and layouts, the released top first:
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults      (45 min 11 s)
+
+Its record check passed 22 of 22 items against the figures that the recording run had written, its frozen and goals
+checks passed again, and the drc check drew the same windows and judged no marker. The bank's and the 1.1 top's runs
+followed (below).
+
 ``make handoff handoff-parasitics handoff-parasitics-lsq_top_eco1 THREADS=4`` on the same checkout took 2 min 57 s and
 passed. It delivered the 1.1 bank and the ECO'd top; the ECO'd top's LEF holds the 1.1 top's 918 pins and
 obstructions, and both delivered SPEFs equal sign-off's (no net and none of the worst 100 paths more than 5% off). The
