@@ -8,7 +8,8 @@ the routing under the held layers, and the checks of the ECO'd top.
 The 1.1 layouts rebuilt
 -----------------------
 
-``make bank-route top-route THREADS=8`` on this checkout, from an empty build, took 15 minutes (07:51 to 08:06). Both
+``make macros``, then ``make bank-route bank-final-picture`` and ``make top-route top-final-picture`` with
+``THREADS=8``, on this checkout from an empty build, took 15 minutes (07:51 to 08:06). Both
 final DEFs, the databases, the synthesized netlists and the bank's LEF and Liberty are the same to the byte as those
 of the 1.1 release run (runs/release.rst):
 
