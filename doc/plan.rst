@@ -551,7 +551,7 @@ sign-off's ``files.synth``. The patched RTL holds these changes:
 
 The plan of the change gave the drain gate as one term on the existing ``drains_outstanding``. On the 1.1 layout the
 tag registers stand 150 um east of the issue logic, and that term, taken in the same cycle through spare cells, missed
-setup by 230 ps on the router's extraction (runs/eco1.rst). A drain is outstanding in a cycle only if one was
+setup by 205 to 230 ps on the router's extraction (runs/eco1.rst). A drain is outstanding in a cycle only if one was
 outstanding or issued in the cycle before, so a register of the two covers every cycle in which one is outstanding,
 and holds issue for at most one cycle more, after the last acknowledgement. Only register outputs then reach the
 issue logic.
@@ -569,8 +569,8 @@ The ECO stage (``make eco1-route``) runs on the 1.1 top's final DEF and writes `
    database, DEF and netlist, runs the router's and the antenna check and times both modes. The GDS merges the 1.1
    bank's.
 
-The ring side's three registers and gates come from the ring node's cluster, whose flops hang on the ring clock mux.
-The core side's two registers and gates come from the drain sequencer's cluster, beside the tag registers, and the
+The ring side's two registers and their gates come from the ring node's cluster, whose flops hang on the ring clock mux.
+The core side's two registers and their gates come from the drain sequencer's cluster, beside the tag registers, and the
 OR2 that joins the hold term to the issue logic from the ring node's cluster, which lies beside that wire.
 
 .. list-table:: Spare cells used by ECO 1
