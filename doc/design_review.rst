@@ -411,8 +411,8 @@ state column gives the run that covers each (runs/eco1.rst).
      - closed: ``test=single_drain`` passes in the release 1.2 run, ``fence_ready`` low for 353 cycles
    * - E5
      - The drain gate taken from ``drains_outstanding`` in the same cycle missed setup by 205 to 230 ps on the
-       router's extraction of the ECO'd top: the tag registers lie 150 um from the issue logic, and the spares are small RVT
-       cells off the path.
+       router's extraction of the ECO'd top: the tag registers lie 150 um from the issue logic, and the spares are
+       small RVT cells off the path.
      - serious
      - ``single_hold_q`` registers "a drain outstanding or issued", which covers every cycle with one outstanding and
        holds issue at most one cycle longer. The hold term joins the issue logic at an input with 143 ps of slack.
