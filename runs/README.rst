@@ -329,3 +329,13 @@ The record of each run is the file named in the first column.
      - 0 judged (207 of 1,032 windows)
      - 100,893 (die), 56 nets rerouted
 
+   * - release.rst (release 1.2)
+     - 12405fc
+     - all three
+     - make signoff on a clean clone, whole sign-off of lsq_bank, lsq_top and lsq_top_eco1, project checks
+     - bank +23.1, ECO'd top +29.2, flat +5.7
+     - 0
+     - bank +11.1, ECO'd top +6.4 (shift FF), flat +4.5
+     - none
+     - 0 judged
+     - 9,239 and 100,893 (die)
