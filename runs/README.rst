@@ -328,7 +328,6 @@ The record of each run is the file named in the first column.
      - none
      - 0 judged (207 of 1,032 windows)
      - 100,893 (die), 56 nets rerouted
-
    * - release.rst (release 1.2)
      - 12405fc
      - all three
@@ -336,6 +335,16 @@ The record of each run is the file named in the first column.
      - bank +23.1, ECO'd top +29.2, flat +5.7
      - 0
      - bank +11.1, ECO'd top +6.4 (shift FF), flat +4.5
+     - none
+     - 0 judged
+     - 9,239 and 100,893 (die)
+   * - release.rst (release 1.2, the release bars)
+     - 12405fc
+     - all three
+     - signoff --release on a second clean clone, the layouts rebuilt to the byte; make handoff
+     - bank +23.1, 1.1 top +29.2, ECO'd top +29.2
+     - 0
+     - bank +11.1, 1.1 top +6.8, ECO'd top +6.4
      - none
      - 0 judged
      - 9,239 and 100,893 (die)

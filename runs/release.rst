@@ -127,13 +127,33 @@ Then ``signoff run signoff/NAME.toml --release -j 12`` ran on the same checkout 
    SIGNOFF PASS lsq_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults      (45 min 11 s)
 
 Its record check passed 22 of 22 items against the figures that the recording run had written, its frozen and goals
-checks passed again, and the drc check drew the same windows and judged no marker. The bank's and the 1.1 top's runs
-followed (below).
+checks passed again, and the drc check drew the same windows and judged no marker.
 
-``make handoff handoff-parasitics handoff-parasitics-lsq_top_eco1 THREADS=4`` on the same checkout took 2 min 57 s and
-passed. It delivered the 1.1 bank and the ECO'd top; the ECO'd top's LEF holds the 1.1 top's 918 pins and
-obstructions, and both delivered SPEFs equal sign-off's (no net and none of the worst 100 paths more than 5% off). The
-manifests name commit 12405fc "with local changes to runs/signoff.csv", the record that the run had just written.
+The machine that held this checkout was then replaced, before the bank's and the 1.1 top's runs, and its build folder
+went with it. The runs were therefore made on a second clean clone of 12405fc, with an empty build folder and with
+the committed runs/signoff.csv of the recording run in place of the one that the run had written (the two are the
+same file). ``make macros``, then ``make bank-route bank-final-picture``, ``make top-route top-final-picture`` and
+``make eco1-synth eco1-route eco1-final-picture``, each with ``THREADS=8`` as in the release run, rebuilt the three
+layouts to the byte: the final DEFs' md5 sums are f30fcf26... (bank), c8ebfa2a... (1.1 top) and 2bd67378... (ECO'd
+top), those of the release run. ``signoff run signoff/NAME.toml --release -j 12 --out build/signoff/NAME`` then ran
+at each of the three levels in turn on those layouts, the bank first:
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (12 min 21 s)
+   SIGNOFF PASS lsq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults               (27 min 0 s)
+   SIGNOFF PASS lsq_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults                  (28 min 3 s)
+
+The record checks passed 20 of 20, 21 of 21 and 22 of 22 items. The figures are those of the recording run to the
+digit: bank setup +23.1 ps and hold +11.1 ps, 1.1 top +29.2 and +6.8 ps, ECO'd top +29.2 and +6.4 ps, 62 drains per
+kcycle in single drain mode; the ECO'd top's frozen check passed 12 of 12 items and its goals 12 of 12. The drc check
+judged no marker in the bank's 36 windows or in each top's 207.
+
+``make handoff handoff-parasitics handoff-parasitics-lsq_top_eco1 THREADS=4`` on the first checkout took 2 min 57 s
+and passed, and on the second one 3 min 40 s and passed again. It delivered the 1.1 bank and the ECO'd top; the ECO'd
+top's LEF holds the 1.1 top's 918 pins and obstructions, and both delivered SPEFs equal sign-off's (no net of the
+ECO'd top's 33,725 and none of the worst 100 paths more than 5% off). The manifests name commit 12405fc "with local
+changes to runs/signoff.csv", the record of the recording run.
 
 Figures that moved from 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
