@@ -46,8 +46,8 @@
       "+test=snoops",
       "+test=squash",
       "+test=parity",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=resets",
+      "+test=single_drain",
       "+test=random +seed=1",
       "+test=cases"
     ]
