@@ -1,6 +1,9 @@
 # Footprint of both levels: outline, pins and macro places held to release 1.2
 #
+#   make footprint-lsq_bank | footprint-lsq_top     each level's LEF and final DEF against its footprint file
+#   make footprint-fails                            the check on a bank LEF with one pin moved, which it must fail
 #   make footprint-files FOOTPRINT_SOURCE=DIR       the footprint files again, from the release's build folder DIR
+#   make footprint-lsq_bank FOOTPRINT_BANK_LEF=LEF FOOTPRINT_BANK_DEF=DEF    another layout, such as the release's own
 
 ifndef TECH_LEF
 include flow/common/asap7.mk
@@ -36,4 +39,34 @@ footprint-files:
 	    -blocks "$(FOOTPRINT_SOURCE)/lsq_bank/views/lsq_bank.lef" \
 	    -same-pins lsq_top/final/lsq_top.def -same-pins-note "the 1.1 top, before ECO 1" -out $(FOOTPRINT_TOP)
 
-.PHONY: footprint-files
+# The bank's LEF is its abstract, the top's the hand-off abstract.
+FOOTPRINT_BANK_LEF  ?= $(BANK_LEF)
+FOOTPRINT_BANK_DEF  ?= $(BANK_FINAL_DIR)/lsq_bank.def
+FOOTPRINT_TOP_LEF   ?= $(TOP_HANDOFF)/lsq_top.lef
+FOOTPRINT_TOP_DEF   ?= $(TOP_FINAL_DIR)/lsq_top.def
+FOOTPRINT_CHECK_DIR ?= build/checks/footprint
+
+# $(call footprint_check,LEVEL,FOOTPRINT,BLOCK_LEFS,LEF,DEF)
+footprint_check = mkdir -p $(FOOTPRINT_CHECK_DIR); \
+    tclsh flow/checks/footprint.tcl -footprint $(2) -blocks "$(3)" -lef $(4) -def $(5) | tee $(FOOTPRINT_CHECK_DIR)/$(1).log; \
+    exit $${PIPESTATUS[0]}
+
+footprint-lsq_bank: $(FOOTPRINT_BANK) $(FOOTPRINT_BANK_LEF) $(FOOTPRINT_BANK_DEF) flow/checks/footprint.tcl
+	$(call footprint_check,lsq_bank,$(FOOTPRINT_BANK),$(MACRO_LEFS),$(FOOTPRINT_BANK_LEF),$(FOOTPRINT_BANK_DEF))
+
+footprint-lsq_top: $(FOOTPRINT_TOP) $(FOOTPRINT_TOP_LEF) $(FOOTPRINT_TOP_DEF) flow/checks/footprint.tcl
+	$(call footprint_check,lsq_top,$(FOOTPRINT_TOP),$(TOP_BLOCK_LEFS),$(FOOTPRINT_TOP_LEF),$(FOOTPRINT_TOP_DEF))
+
+# The check must fail on a copy of the bank's LEF whose first signal pin is moved one M5 track (48 nm) east.
+footprint-fails: $(FOOTPRINT_BANK) $(FOOTPRINT_BANK_LEF) flow/checks/footprint.tcl
+	mkdir -p $(FOOTPRINT_CHECK_DIR)/bad
+	awk '$$1 == "PIN" { signal = ($$2 != "VDD" && $$2 != "VSS") } \
+	    signal && !moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); \
+	        $$0 = "        " $$0; moved = 1 } { print } END { exit !moved }' \
+	    $(FOOTPRINT_BANK_LEF) > $(FOOTPRINT_CHECK_DIR)/bad/moved_pin.lef
+	if tclsh flow/checks/footprint.tcl -footprint $(FOOTPRINT_BANK) -lef $(FOOTPRINT_CHECK_DIR)/bad/moved_pin.lef \
+	    > $(FOOTPRINT_CHECK_DIR)/bad/moved_pin.log; then echo "the footprint check passed a moved pin"; exit 1; fi
+	grep '^FAIL lef_pins: .*1 moved' $(FOOTPRINT_CHECK_DIR)/bad/moved_pin.log
+	@echo "the footprint check failed on the moved pin, as it must"
+
+.PHONY: footprint-files footprint-lsq_bank footprint-lsq_top footprint-fails
