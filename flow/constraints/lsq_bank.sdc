@@ -28,5 +28,17 @@ foreach port [all_inputs] {
 }
 set_input_delay {*}$core -max 560 $bank_inputs
 set_input_delay {*}$core -min 0 $bank_inputs
-set_output_delay {*}$core -max 560 [all_outputs]
+set registered_outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_out* [get_name $port]]} {
+        lappend registered_outputs $port
+    }
+}
+set_output_delay {*}$core -max 560 $registered_outputs
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# scan_out
+# The chain ends run through the top's buffers to its scan_out ports with no register between, so they take the top's
+# 435 ps, the longest wire and buffers from a bank pin to its port over the eight places (176 ps at SS in release 1.2),
+# and 25 ps for the later clock that the flat run's port reference gives every bank's registers.
+set_output_delay {*}$core -max 636 [get_ports scan_out*]
