@@ -1,4 +1,4 @@
-# lsq_bank floorplan: die, macro column, pins, power grid, M6 reserve, scan flops
+# lsq_bank floorplan: die, macro column, power grid, M6 reserve, pins fixed from the footprint, scan flops
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/scan.tcl

@@ -1,4 +1,4 @@
-# lsq_bank: first global placement, scan chains stitched by location, pins placed again
+# lsq_bank: first global placement, scan chains stitched by location, pins fixed again from the footprint
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
