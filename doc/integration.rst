@@ -85,6 +85,15 @@ edges, x for the North and South edges. A group marked M4 and M6 alternates betw
 The West and East pins sit between y = 97.2 and 141.4 um, which is the spine, so the core's execute unit and L1
 should face the spine's ends. Every pin's exact place is in the LEF of the hand-off.
 
+Release 1.3 keeps the outline and every pin of release 1.2, each on the same layer, at the same place and of the same
+size, and the banks and their register files where 1.2 has them, so that 1.3 drops into the chip in place of 1.2.
+The flow fixes each signal pin from a footprint file written from the 1.2 release layouts. ``make
+footprint-lsq_bank`` and ``make footprint-lsq_top`` compare each level's LEF (the bank's abstract, the top's hand-off
+LEF) and final DEF with that file. They fail on a pin that is missing, added, moved, resized or on another layer, on a
+changed outline, and on a macro moved or turned. Run on the 1.2 layouts themselves (the release 1.2 build, commit
+12405fc), the check passes at both levels, with 681 pins and 3 register files in the bank and 918 pins and 8 banks at
+the top.
+
 Clocks
 ------
 

@@ -352,6 +352,21 @@ into the store queue, and the load queue fills the west side. West and East port
 M6. North pins sit on M7 over the middle of the die. South pins sit on M7 too, the test and ring pins in the middle
 and each bank's scan pins below its own column, in a 300 um window, so that no scan path crosses the die.
 
+From release 1.3 on, both levels keep the outline, pins and macro places of release 1.2, so that 1.3 takes 1.2's place
+in the chip unchanged. Up to 1.2 the pins were placed again after the first global placement, from the netlist and
+the cells' places, so the fold of ECO 1 into the RTL (18,217 cells at the top against 18,236) and the new clock trees
+would have moved the West, East and bank signal pins. Each level therefore reads its pins from a footprint file
+(flow/bank/footprint.tcl, flow/top/footprint.tcl), which flow/common/write_footprint.tcl wrote once from the 1.2
+release layouts: the bank, and the top after ECO 1, whose pins are the 1.1 top's. The floorplan fixes every signal pin
+at its 1.2 layer, place and size, and the stage after the first global placement fixes them again. The South scan pins
+keep their grouping by bank column, and the chains are stitched by flop place alone, so nothing else needs it. A
+footprint check holds each level's LEF and final DEF to the file (Inshore-LSQ integration notes, Outline and pins).
+
+The macro places need no file. The bank's column and the top's rows of banks follow from the die and the bank's size,
+which are 1.2's. The bank's die comes from its scan netlist's area in steps of 1.08 um, though. The bank's floorplan
+in the release 1.2 run reads 4,279.3 um2 of cells, and the cells can grow by 1.4% or shrink by 1.0% from there before
+the die changes. The floorplan then stops at the pins, which would no longer lie on the edge.
+
 The spine height comes from its worst cut: about 400 broadcast request bits, 160 return bits, 130 drain bits, 100 bits
 of commit and status reports and 100 others, near 900 signals. M4 and M6 at 60% of their tracks and a third of M2 carry
 about 30 signals per um, so 30 um are needed for wires. The top's 22,000 cells, about 2,900 um2, need 12 to 14 um of
