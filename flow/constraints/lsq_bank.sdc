@@ -40,5 +40,6 @@ set_output_delay {*}$core -min 0 [all_outputs]
 # scan_out
 # The chain ends run through the top's buffers to its scan_out ports with no register between, so they take the top's
 # 435 ps, the longest wire and buffers from a bank pin to its port over the eight places (176 ps at SS in release 1.2),
-# and 25 ps for the later clock that the flat run's port reference gives every bank's registers.
-set_output_delay {*}$core -max 636 [get_ports scan_out*]
+# and 10 ps because the flat run's port reference comes earlier for a bank whose clock pin is late, up to the 10 ps
+# that the top's tree allows between bank pins.
+set_output_delay {*}$core -max 621 [get_ports scan_out*]
