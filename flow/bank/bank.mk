@@ -27,6 +27,8 @@ BANK_RTL        ?= $(shell python3 -c 'import json, sys; print(" ".join(json.loa
 BANK_SYNTH_DIR := $(BANK_DIR)/synth
 BANK_NETLIST   := $(BANK_SYNTH_DIR)/lsq_bank.v
 BANK_FLOW      := flow/bank/settings.tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan.tcl $(BANK_LAYOUT_SDC)
+# pins as release 1.2 placed them
+BANK_PIN_FILES := flow/bank/pins.tcl flow/bank/footprint.tcl flow/common/footprint_pins.tcl
 
 # environment of every layout stage
 bank_layout_env = FLOW_DIR=flow DESIGN=lsq_bank NETLIST=$(BANK_NETLIST) SDC_FILE=$(BANK_SDC) LAYOUT_SDC=$(BANK_LAYOUT_SDC) \
@@ -54,7 +56,7 @@ $(BANK_NETLIST): $(BANK_SYNTH_DIR)/inputs.sum
 
 # floorplan: die, macros, pins, power grid, M6 reserve, scan flops
 $(BANK_DIR)/1_floorplan.sum: $(BANK_NETLIST) FORCE
-	$(call content_sum,$(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW) flow/bank/floorplan.tcl flow/bank/pdn.tcl, \
+	$(call content_sum,$(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW) flow/bank/floorplan.tcl flow/bank/pdn.tcl $(BANK_PIN_FILES), \
 	    $(SCAN_FLOP_MAP) $(DONT_USE_CELLS))
 
 $(BANK_DIR)/1_floorplan.odb: $(BANK_DIR)/1_floorplan.sum
@@ -66,7 +68,7 @@ $(BANK_DIR)/1_floorplan.odb: $(BANK_DIR)/1_floorplan.sum
 
 # first global placement, scan stitching by location, pins again
 $(BANK_DIR)/2_1_global_scan.sum: $(BANK_DIR)/1_floorplan.odb FORCE
-	$(call content_sum,$(BANK_DIR)/1_floorplan.odb $(BANK_FLOW) flow/bank/global_scan.tcl,)
+	$(call content_sum,$(BANK_DIR)/1_floorplan.odb $(BANK_FLOW) flow/bank/global_scan.tcl $(BANK_PIN_FILES),)
 
 $(BANK_DIR)/2_1_global_scan.odb: $(BANK_DIR)/2_1_global_scan.sum
 	@echo "global placement and scan chains: log in $(BANK_DIR)/2_1_global_scan.log"
@@ -98,7 +100,8 @@ $(BANK_DIR)/reports/2_place.png: $(BANK_DIR)/2_place.odb flow/common/picture.tcl
 bank_timed_env = $(bank_layout_env) FAST_LIB_FILES="$(FAST_LIB_FILES)"
 
 $(BANK_DIR)/3_cts.sum: $(BANK_DIR)/2_place.odb FORCE
-	$(call content_sum,$(BANK_DIR)/2_place.odb $(BANK_FLOW) flow/bank/cts.tcl flow/common/report.tcl,$(FAST_LIB_FILES))
+	$(call content_sum,$(BANK_DIR)/2_place.odb $(BANK_FLOW) flow/bank/cts.tcl flow/common/clock_gates.tcl \
+	    flow/common/report.tcl,$(FAST_LIB_FILES))
 
 $(BANK_DIR)/3_cts.odb: $(BANK_DIR)/3_cts.sum
 	@echo "clock tree and repair: log in $(BANK_DIR)/3_cts.log"

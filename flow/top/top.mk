@@ -41,6 +41,8 @@ TOP_NETLIST   := $(TOP_SYNTH_DIR)/lsq_top.v
 TOP_LAYOUT_SDC ?= flow/top/layout.sdc
 TOP_SHIFT_SDC ?= flow/constraints/lsq_top_shift.sdc
 TOP_FLOW      := flow/top/settings.tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan.tcl $(TOP_LAYOUT_SDC)
+# pins as release 1.2 placed them
+TOP_PIN_FILES := flow/top/pins.tcl flow/top/footprint.tcl flow/common/footprint_pins.tcl
 
 # environment of every layout stage
 top_layout_env = FLOW_DIR=flow DESIGN=lsq_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LAYOUT_SDC=$(TOP_LAYOUT_SDC) \
@@ -71,7 +73,7 @@ top-synth: $(TOP_NETLIST)
 # floorplan: die, banks, M6 reserve, power grid, pins, scan flops
 $(TOP_DIR)/1_floorplan.sum: $(TOP_NETLIST) FORCE
 	$(call content_sum,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BLOCK_LEFS) $(TOP_FLOW) \
-	    flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl, $(SCAN_FLOP_MAP) $(DONT_USE_CELLS))
+	    flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_PIN_FILES), $(SCAN_FLOP_MAP) $(DONT_USE_CELLS))
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.sum
 	mkdir -p $(TOP_DIR)/reports
@@ -85,7 +87,7 @@ top-floorplan: $(TOP_DIR)/1_floorplan.odb
 # first global placement, scan stitching by location, pins again
 $(TOP_DIR)/2_1_global_scan.sum: $(TOP_DIR)/1_floorplan.odb FORCE
 	$(call content_sum,$(TOP_DIR)/1_floorplan.odb $(TOP_FLOW) flow/top/global_scan.tcl flow/top/scan_order.tcl \
-	    flow/top/port_regions.tcl flow/top/pins.tcl,)
+	    flow/top/port_regions.tcl $(TOP_PIN_FILES),)
 
 $(TOP_DIR)/2_1_global_scan.odb: $(TOP_DIR)/2_1_global_scan.sum
 	$(top_layout_env) IN_DB=$(TOP_DIR)/1_floorplan.odb OUT_DB=$@ \
@@ -129,7 +131,7 @@ TOP_TIMED_INPUTS := $(TOP_FLOW) $(TOP_SHIFT_SDC) $(BANK_VIEW_DIR)/lsq_bank_slow.
 # clock tree, setup and hold repair at the slow and the fast corner
 $(TOP_DIR)/3_cts.sum: $(TOP_DIR)/2_place.odb FORCE
 	$(call content_sum,$(TOP_DIR)/2_place.odb $(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/clock_report.tcl \
-	    flow/top/scan_order.tcl,$(FAST_LIB_FILES))
+	    flow/top/scan_order.tcl flow/common/clock_gates.tcl,$(FAST_LIB_FILES))
 
 $(TOP_DIR)/3_cts.odb: $(TOP_DIR)/3_cts.sum
 	$(top_timed_env) IN_DB=$(TOP_DIR)/2_place.odb OUT_DB=$@ \
