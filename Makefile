@@ -9,33 +9,28 @@ include flow/bank/bank.mk
 -include model/model.mk
 include flow/checks/checks.mk
 include flow/checks/views_check.mk
-include flow/eco1/layout.mk
-include flow/eco1/eco1.mk
-include flow/eco1/bench.mk
+-include flow/checks/footprint.mk
+-include flow/checks/recovery.mk
 
 SIGNOFF ?= signoff
 # extra options of the whole sign-off runs, such as --record or --release, and their parallel jobs
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 LEVELS  := lsq_bank lsq_top
-# levels that an ECO makes from a level above, each on its patched sources
-ECO_LEVELS := lsq_top_eco1
 
 # sign-off of the sources: lock, design description and bench on the RTL
 # Static pattern rules, since make searches no pattern rule for a phony target.
-$(addprefix bench-,$(LEVELS) $(ECO_LEVELS)): bench-%: macros
+$(addprefix bench-,$(LEVELS)): bench-%: macros
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
-bench: $(foreach level,$(LEVELS) $(ECO_LEVELS),bench-$(level))
+bench: $(foreach level,$(LEVELS),bench-$(level))
 
 # mutants and coverage of the bench
-$(addprefix mutants-,$(LEVELS) $(ECO_LEVELS)): mutants-%: macros
+$(addprefix mutants-,$(LEVELS)): mutants-%: macros
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j 4 --out build/signoff/$*.mutants
 
-$(addprefix coverage-,$(LEVELS) $(ECO_LEVELS)): coverage-%: macros
+$(addprefix coverage-,$(LEVELS)): coverage-%: macros
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j 4 --out build/signoff/$*.coverage
-
-$(foreach check,bench mutants coverage,$(check)-lsq_top_eco1): eco1-sources
 
 # constraints and taps of each placed level
 early-lsq_bank: $(BANK_DIR)/2_place.odb
@@ -95,7 +90,7 @@ closure-check-fails:
 checks-fail: closure-check-fails scan-enable-fails handoff-parasitics-fails
 
 # flat timing of the top with every bank copy, from the last whole sign-off run of each level: flat-timing-MODE-CORNER
-# for the 1.1 top, flat-timing-LEVEL-MODE-CORNER for a top level made by an ECO
+# for lsq_top; flat-timing-LEVEL-MODE-CORNER reads the sign-off run in SIGNOFF_OUT/LEVEL instead
 SIGNOFF_OUT ?= build/signoff
 flat_words  = $(subst -, ,$*)
 flat_level  = $(or $(filter-out func shift SS FF,$(flat_words)),lsq_top)
@@ -127,51 +122,44 @@ top-timing-%:
 
 port-groups: flat-timing-func-SS flat-timing-func-FF top-timing-func-SS top-timing-func-FF
 
-# Checks of the released layouts, the 1.1 bank and the top after ECO 1, and the quicker checks of the 1.1 top, whose
-# flat timing, scan enable and views are left to their own targets
+# Checks of the released layouts, lsq_bank and lsq_top
 release_checks := \
     targets-lsq_bank closure-lsq_bank spares-lsq_bank scan-shift-lsq_bank reset-x-lsq_bank equiv-lsq_bank \
     scan-enable-lsq_bank view-check-lsq_bank \
-    flat-timing-lsq_top_eco1 port-groups-lsq_top_eco1 targets-lsq_top_eco1 closure-lsq_top_eco1 spares-lsq_top_eco1 \
-    scan-shift-lsq_top_eco1 reset-x-lsq_top_eco1 equiv-lsq_top_eco1 scan-enable-lsq_top_eco1 \
-    scan-enable-flat-lsq_top_eco1 view-check-lsq_top_eco1 \
-    targets-lsq_top closure-lsq_top spares-lsq_top scan-shift-lsq_top reset-x-lsq_top equiv-lsq_top \
+    flat-timing port-groups targets-lsq_top closure-lsq_top spares-lsq_top scan-shift-lsq_top reset-x-lsq_top \
+    equiv-lsq_top scan-enable-lsq_top scan-enable-flat view-check-lsq_top \
     view-check-fails
 
-# the 1.1 levels from their sources, ECO 1 on the final top with the synthesis of its patched RTL, the whole sign-off
-# of every level, the bank first since the tops' levels check reads its run, then the project's own scripts on the
-# released layouts; every step after the 1.1 layouts runs, and the target fails if any of them did
+# the whole sign-off of one level into SIGNOFF_OUT/LEVEL
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$*
+
+# both levels from their sources, the whole sign-off of each, the bank first since the top's levels check reads its
+# run, then the project's own scripts on the released layouts; every step after the layouts runs, and the target fails
+# if any of them did. Each step is a make of its own, so that make -n signoff runs none of them.
 signoff: macros
 	$(MAKE) bank-route bank-final-picture
 	$(MAKE) top-route top-final-picture
 	status=0; \
-	$(MAKE) eco1-synth eco1-route eco1-final-picture || status=1; \
-	for level in $(LEVELS) $(ECO_LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
-	done; \
+	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
 	$(MAKE) -k $(release_checks) || status=1; \
 	exit $$status
 
-# what CI runs: the sources' checks beside the layout of every level, then the checks of the layouts. The ECO's
-# patched sources are made first, so that the two branches find them in place.
-ci: macros eco1-sources
+# what CI runs: the sources' checks beside the layout of both levels, then the checks of the layouts
+ci: macros
 	$(MAKE) -j 2 ci-sources ci-layout
 	$(MAKE) ci-checks
 
-ci-sources: bench-lsq_bank bench-lsq_top coverage-lsq_bank coverage-lsq_top mutants-lsq_bank mutants-lsq_top \
-    bench-lsq_top_eco1
+ci-sources: bench-lsq_bank bench-lsq_top coverage-lsq_bank coverage-lsq_top mutants-lsq_bank mutants-lsq_top
 
 ci-layout:
 	$(MAKE) bank-route bank-picture bank-final-picture
 	$(MAKE) top-route top-picture top-final-picture
-	$(MAKE) eco1-route eco1-final-picture
 
-ci-checks: early-lsq_bank early-lsq_top early-lsq_top_eco1 targets-lsq_bank targets-lsq_top targets-lsq_top_eco1 \
-    closure-lsq_bank closure-lsq_top closure-lsq_top_eco1 equiv-lsq_bank equiv-lsq_top equiv-lsq_top_eco1 \
-    scan-shift-lsq_bank scan-shift-lsq_top scan-shift-lsq_top_eco1 reset-x reset-x-lsq_top_eco1 \
-    spares-lsq_bank spares-lsq_top spares-lsq_top_eco1 checks-fail checks-bad-inputs
+ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
+    equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x \
+    spares-lsq_bank spares-lsq_top checks-fail checks-bad-inputs
 
-.PHONY: signoff bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails slvt-check-fails closure-check-fails flat-timing \
-    port-groups \
-    $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) coverage-$(level) early-$(level) targets-$(level) closure-$(level)) \
-    $(foreach level,$(ECO_LEVELS),bench-$(level) mutants-$(level) coverage-$(level))
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails \
+    slvt-check-fails closure-check-fails flat-timing port-groups \
+    $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) coverage-$(level) early-$(level) targets-$(level) closure-$(level))

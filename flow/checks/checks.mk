@@ -7,7 +7,7 @@
 #   make checks-bad-inputs    every check on a bad input, which it must fail
 #
 # The checks take the layouts as they stand and never rebuild them: run the flow first. The top's layout and
-# scan-enable checks are templates, which flow/eco1/eco1.mk also makes for the top after ECO 1.
+# scan-enable checks are templates, so that another top level's layout can be checked the same way.
 
 ifndef PNR_TOOL
 include tools/tools.mk

@@ -2,7 +2,7 @@
 #
 #   make handoff
 #
-# The top's rules serve the 1.1 top and, through flow/eco1/eco1.mk, the top after ECO 1.
+# The top's rules are a template, so that another top level's database can be delivered the same way.
 
 ifndef BANK_FINAL_DIR
 include flow/bank/bank.mk
@@ -216,7 +216,6 @@ $(BANK_HANDOFF)/manifest.txt: $(addprefix $(BANK_HANDOFF)/,$(bank_handoff_names)
 
 $(eval $(call top_handoff_rules,$(TOP_HANDOFF),$(TOP_FINAL_DIR),$(TOP_DIR),$(HANDOFF_STAGE)))
 
-# The top that the release delivers adds its manifest to the goal: in release 1.2 the top after ECO 1
-# (flow/eco1/eco1.mk), beside the 1.1 bank.
-handoff: $(BANK_HANDOFF)/manifest.txt
+# the released levels: lsq_bank and lsq_top
+handoff: $(BANK_HANDOFF)/manifest.txt $(TOP_HANDOFF)/manifest.txt
 .PHONY: handoff handoff-parasitics handoff-parasitics-lsq_bank handoff-parasitics-lsq_top handoff-parasitics-fails

@@ -1,101 +1,0 @@
-{
-  "top": "lsq_top",
-  "files": [
-    "build/eco1/rtl/lsq_pkg.sv",
-    "build/eco1/rtl/lsq_clock_gate.sv",
-    "build/eco1/rtl/lsq_clock_mux.sv",
-    "build/eco1/rtl/lsq_sync.sv",
-    "build/eco1/rtl/lsq_sram_32x46.sv",
-    "build/eco1/rtl/lsq_age_matrix.sv",
-    "build/eco1/rtl/lsq_load_queue.sv",
-    "build/eco1/rtl/lsq_store_queue.sv",
-    "build/eco1/rtl/lsq_store_data.sv",
-    "build/eco1/rtl/lsq_load_payload.sv",
-    "build/eco1/rtl/lsq_bank_result.sv",
-    "build/eco1/rtl/lsq_bank_flush.sv",
-    "build/eco1/rtl/lsq_bank_drain.sv",
-    "build/eco1/rtl/lsq_bank.sv",
-    "build/eco1/rtl/lsq_handshake.sv",
-    "build/eco1/rtl/lsq_ring_node.sv",
-    "build/eco1/rtl/lsq_steer.sv",
-    "build/eco1/rtl/lsq_return.sv",
-    "build/eco1/rtl/lsq_fence_tracker.sv",
-    "build/eco1/rtl/lsq_drain_seq.sv",
-    "build/eco1/rtl/lsq_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.869,
-      "target_ns": 0.869
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "lsq_tb",
-    "files": [
-      "build/eco1/tb/lsq_ref_model.sv",
-      "build/eco1/tb/lsq_tb_program.sv",
-      "build/eco1/tb/lsq_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases/*.case"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=forwarding",
-      "+test=violation",
-      "+test=fences",
-      "+test=atomics",
-      "+test=snoops",
-      "+test=squash",
-      "+test=parity",
-      "+test=resets",
-      "+test=single_drain",
-      "+test=random +seed=1",
-      "+test=cases"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco1/tb/lsq_ref_model.sv",
-  "macros": [
-    "fakeregfile_32x46",
-    "lsq_bank"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/top/settings.tcl",
-    "sdc": [
-      "flow/constraints/lsq_top.sdc",
-      "flow/constraints/lsq_top_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_forwards_per_kcycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,96 +1,0 @@
-# lsq_top after ECO 1: the 1.1 top's final database with the single drain mode and the control word kept through a
-# core reset, made on spare cells with metal and vias alone
-include = ["signoff/lsq_top_eco1.limits.toml", "signoff/lsq_top_bumps.toml"]
-design = "designs/lsq_top_eco1.json"
-patience = 4
-
-[files]
-synth = "build/lsq_top_eco1/synth/lsq_top.v"
-def = "build/lsq_top_eco1/final/lsq_top.def"
-gds = "build/lsq_top_eco1/final/lsq_top.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/lsq_top.sdc", "flow/constraints/lsq_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/lsq_top_shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-lef = "build/macros/lef/fakeregfile_32x46.lef"
-lib = "build/macros/lib/fakeregfile_32x46_0.7v_25c.lib"
-model = ["build/macros/verilog/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "lsq_bank"
-lef = "build/lsq_bank/views/lsq_bank.lef"
-gds = "build/lsq_bank/final/lsq_bank.gds"
-lib = { slow = "build/lsq_bank/views/lsq_bank_slow.lib", fast = "build/lsq_bank/views/lsq_bank_fast.lib", typical = "build/lsq_bank/views/lsq_bank_typical.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
-
-# The annotations at the West ports and two of the fence set bits are part of the interface but need no logic: every
-# ordering rule comes from the records on fence_ (Inshore-LSQ interface, Ordering records).
-[[allow]]
-what = "unread_input"
-names = ["ld0_lr", "ld1_lr", "ld0_acquire", "ld1_acquire", "st_acquire", "st_release"]
-reason = "informational annotations; the ROB presents every acquire and release as a record on fence_"
-
-[[allow]]
-what = "unread_input"
-names = ["fence_pred[1]", "fence_succ[0]"]
-reason = "a barrier is pushed only when every older load has retired, so R in the predecessor set is always met, and every barrier holds every younger drain, so W in the successor set changes nothing"
-
-# clock-domain crossings of the ring node: two four-phase handshakes, each with its request and acknowledgement through
-# lsq_sync and its data held in the source until the acknowledgement
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.u_control_crossing.request", "u_ring_node.u_control_crossing.acknowledge", "u_ring_node.u_status_crossing.request", "u_ring_node.u_status_crossing.acknowledge"]
-reason = "request and acknowledgement of the control and status handshakes, each into a two-flop lsq_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.u_control_crossing.held_data", "spare_ring_node_sdff_2"]
-to = ["u_ring_node.u_control_crossing.destination_data", "spare_drain_seq_sdff_2"]
-reason = "the control word is held on ring_clk from the request until the acknowledgement, and loaded on core_clk only when the synchronized request toggles; ECO 1's bit 3 is held in spare_ring_node_sdff_2 (held_data[3]) and loaded into spare_drain_seq_sdff_2 (destination_data[3]), with the other bits"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.u_status_crossing.held_data"]
-to = ["u_ring_node.u_status_crossing.destination_data"]
-reason = "the status word is held on core_clk from the request until the acknowledgement, and loaded on ring_clk only when the synchronized request toggles"
-
-# ECO 1 changes metal and vias alone: every cell of the 1.1 top stays where it was, fill too, and nothing on M7 and up
-# moves, so the M6-M7 straps, the power mesh and the top's crossings over the banks stay as signed off.
-[frozen]
-start = "build/lsq_top/final/lsq_top.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8", "V9"]
-reason = "ECO 1 is a metal-only change on the 1.1 top's spare cells"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# the nets whose pins the ECO changes: 34 existing nets, and 22 new ones on the used spares' outputs
-[[goal]]
-figure = "nets_rerouted"
-max = 56
