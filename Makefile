@@ -122,12 +122,13 @@ top-timing-%:
 
 port-groups: flat-timing-func-SS flat-timing-func-FF top-timing-func-SS top-timing-func-FF
 
-# Checks of the released layouts, lsq_bank and lsq_top
+# Checks of the released layouts, lsq_bank and lsq_top. The top's reset from unknown follows the power-up order, and
+# the same run with core_rst_n released first must fail.
 release_checks := \
     targets-lsq_bank closure-lsq_bank spares-lsq_bank scan-shift-lsq_bank reset-x-lsq_bank equiv-lsq_bank \
     scan-enable-lsq_bank view-check-lsq_bank \
     flat-timing port-groups targets-lsq_top closure-lsq_top spares-lsq_top scan-shift-lsq_top reset-x-lsq_top \
-    equiv-lsq_top scan-enable-lsq_top scan-enable-flat view-check-lsq_top \
+    reset-x-lsq_top-unordered-fails equiv-lsq_top scan-enable-lsq_top scan-enable-flat view-check-lsq_top \
     view-check-fails
 
 # the whole sign-off of one level into SIGNOFF_OUT/LEVEL
@@ -157,7 +158,7 @@ ci-layout:
 	$(MAKE) top-route top-picture top-final-picture
 
 ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
-    equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x \
+    equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x reset-x-lsq_top-unordered-fails \
     spares-lsq_bank spares-lsq_top checks-fail checks-bad-inputs
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails \

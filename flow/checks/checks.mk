@@ -2,6 +2,8 @@
 # equivalence of each level's last netlist to its RTL, spare cells of each final level
 #
 #   make scan-shift-lsq_bank | scan-shift-lsq_top | reset-x | equiv-lsq_bank | equiv-lsq_top
+#   make reset-x-lsq_top                    reset from unknown on the top's RTL, in the power-up order
+#   make reset-x-lsq_top-unordered-fails    the same with core_rst_n released first, which must fail
 #   make scan-enable-lsq_bank | scan-enable-lsq_top | scan-enable-flat    on the sign-off runs in SIGNOFF_OUT
 #   make spares-lsq_bank | spares-lsq_top
 #   make checks-bad-inputs    every check on a bad input, which it must fail
@@ -111,7 +113,9 @@ scan-shift-lsq_bank-fails: $(CHECK_DIR)/lsq_bank/chains.txt $(CHECK_CELL_MODELS)
 	    echo "scan shift passed a netlist with a tied scan input"; exit 1; fi
 	@echo "scan shift failed on the tied scan input, as it must"
 
-# Reset from an unknown state: the RTL of the top, and the bank's synthesized netlist.
+# Reset from an unknown state: the RTL of the top, and the bank's synthesized netlist. The top's core side keeps CTRL
+# through a core reset (ECO 1, in the RTL since release 1.3), so its check follows the power-up order of the
+# interface: core_rst_n held low until the control word cleared by the ring reset has crossed.
 # $(call reset_x,LOG,SIMULATION)
 reset_x = $(2) > $(1) 2>&1; status=$$?; grep -E '^(unknown|reset from unknown)' $(1) | head -25; \
     grep -q '^reset from unknown' $(1) || tail -5 $(1); \
@@ -119,7 +123,17 @@ reset_x = $(2) > $(1) 2>&1; status=$$?; grep -E '^(unknown|reset from unknown)' 
 
 reset-x-lsq_top: $(SIM_MACRO_MODELS)
 	mkdir -p $(CHECK_DIR)/reset_x
-	$(call reset_x,$(CHECK_DIR)/reset_x/lsq_top_rtl.log,$(call check_sim_rtl,reset_x_tb,flow/checks/reset_x_tb.sv $(CHECK_TOP_RTL)))
+	$(call reset_x,$(CHECK_DIR)/reset_x/lsq_top_rtl.log, \
+	    $(call check_sim_rtl,reset_x_tb,flow/checks/reset_x_tb.sv $(CHECK_TOP_RTL),RESET_POWER_UP_ORDER))
+
+# The 1.1 order, core_rst_n released before the ring reset, leaves the core side's copy of CTRL unknown.
+reset-x-lsq_top-unordered-fails: $(SIM_MACRO_MODELS)
+	mkdir -p $(CHECK_DIR)/reset_x
+	if $(call reset_x,$(CHECK_DIR)/reset_x/lsq_top_rtl_unordered.log, \
+	    $(call check_sim_rtl,reset_x_tb,flow/checks/reset_x_tb.sv $(CHECK_TOP_RTL))); then \
+	    echo "reset-x passed the top with core_rst_n released first"; exit 1; fi
+	grep -q '^unknown ' $(CHECK_DIR)/reset_x/lsq_top_rtl_unordered.log
+	@echo "reset-x failed on the top with core_rst_n released first, as it must"
 
 reset-x-lsq_bank: $(CHECK_CELL_MODELS) $(SIM_MACRO_MODELS)
 	test -f $(BANK_NETLIST) || { echo "reset-x: no synthesized bank netlist $(BANK_NETLIST)"; exit 1; }
@@ -129,13 +143,14 @@ reset-x-lsq_bank: $(CHECK_CELL_MODELS) $(SIM_MACRO_MODELS)
 
 reset-x: reset-x-lsq_top reset-x-lsq_bank
 
-# An RTL copy whose flush_valid register keeps its unknown value through reset.
+# An RTL copy whose flush_valid register keeps its unknown value through reset, in the power-up order, so that
+# flush_valid is the only cause.
 reset-x-fails: $(SIM_MACRO_MODELS)
 	mkdir -p $(CHECK_DIR)/bad
 	sed 's/flush_valid <= 1.b0;/flush_valid <= flush_valid;/' rtl/lsq_return.sv > $(CHECK_DIR)/bad/lsq_return.sv
 	if cmp -s rtl/lsq_return.sv $(CHECK_DIR)/bad/lsq_return.sv; then echo "reset-x-fails: no reset of flush_valid found"; exit 1; fi
 	if $(call reset_x,$(CHECK_DIR)/bad/reset_x.log,$(call check_sim_rtl,reset_x_tb,flow/checks/reset_x_tb.sv \
-	    $(patsubst rtl/lsq_return.sv,$(CHECK_DIR)/bad/lsq_return.sv,$(CHECK_TOP_RTL)))); then \
+	    $(patsubst rtl/lsq_return.sv,$(CHECK_DIR)/bad/lsq_return.sv,$(CHECK_TOP_RTL)),RESET_POWER_UP_ORDER)); then \
 	    echo "reset-x passed an undriven flush_valid"; exit 1; fi
 	grep -q '^unknown flush_valid' $(CHECK_DIR)/bad/reset_x.log
 	@echo "reset-x failed on the undriven flush_valid, as it must"
@@ -246,9 +261,10 @@ spares-check-fails:
 	grep -q '^FAIL spare_c0_nand2_1/A is on scan_en' $(CHECK_DIR)/bad/spares.log
 	@echo "the spare check failed on the moved spare input, as it must"
 
-checks-bad-inputs: scan-shift-lsq_bank-fails reset-x-fails equiv-lsq_bank-fails spares-check-fails
+checks-bad-inputs: scan-shift-lsq_bank-fails reset-x-fails reset-x-lsq_top-unordered-fails equiv-lsq_bank-fails \
+    spares-check-fails
 
 .PHONY: scan-shift-lsq_bank scan-shift-lsq_top scan-shift-lsq_bank-fails reset-x reset-x-lsq_top reset-x-lsq_bank \
-    reset-x-fails equiv-lsq_bank equiv-lsq_top equiv-lsq_bank-fails checks-bad-inputs scan-enable scan-enable-lsq_bank \
+    reset-x-lsq_top-unordered-fails reset-x-fails equiv-lsq_bank equiv-lsq_top equiv-lsq_bank-fails checks-bad-inputs scan-enable scan-enable-lsq_bank \
     scan-enable-lsq_top scan-enable-flat scan-enable-fails spares-lsq_bank spares-lsq_top spares-check-fails \
     $(foreach corner,$(SCAN_ENABLE_CORNERS),scan-enable-lsq_bank-$(corner) scan-enable-lsq_top-$(corner) scan-enable-flat-$(corner))
