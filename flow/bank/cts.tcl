@@ -25,9 +25,25 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macros] macros with ungated clock pins"
 
+# clock gates sized for their load and placed at the centre of their registers
+source $::env(FLOW_DIR)/common/clock_gates.tcl
+puts "cts: [llength [place_clock_gates $gate_cell]] clock gates placed"
+detailed_placement
+
 # tree
 set_wire_rc -clock -layer $cts_wire_layer
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters \
+    -sink_clustering_size $cts_leaf_fanout -sink_clustering_max_diameter $cts_leaf_diameter -max_slew $cts_max_slew
+
+# The root stays at the clock pin.
+set root [lindex [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+set pin_box [[$block findBTerm $clock_port] getBBox]
+place_on_row $root [$pin_box xMin] [$pin_box yMax]
+puts [format "cts: root %s (%s) at the clock pin" [$root getName] [[$root getMaster] getName]]
+
+# Leaves drive most of the tree's load and toggle on every edge, so they take the lower-leakage,
+# lower-power threshold. The levels above them stay fast.
+puts "cts: [swap_leaf_buffers $leaf_threshold] leaf buffers moved to $leaf_threshold"
 
 # Leaf nets that buffers alone lead back to the clock port, so none behind a clock gate
 set leaves {}

@@ -64,18 +64,24 @@ set spare_tie_inputs 40
 # every spare lies within this distance (um) of its cluster's centre
 set spare_radius     6.0
 
-# clock tree
-set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer  BUFx12f_ASAP7_75t_L
+# clock tree: the levels above the leaves in SLVT, leaves of up to 64 registers within 60 um,
+# clock gates in SLVT at the centre of their registers (doc/plan.rst, Clock tree)
+set cts_buffers      {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_root_buffer  BUFx24_ASAP7_75t_SL
 set cts_wire_layer   M5
 set cts_max_skew     25
+set cts_leaf_fanout  64
+set cts_leaf_diameter 60
+set cts_max_slew     70
+set gate_cell        ICGx2_ASAP7_75t_SL
+set leaf_threshold   L
 # Macro clock pins driven straight from the clock port stay off the tree while it is
 # built, and are then clocked from a leaf buffer of their own.
 set macro_clock_pins {wclk rclk}
 
 # timing repair after the tree and at global route (ps)
 set setup_margin     10
-set hold_margin      10
+set hold_margin      16
 
 # global and detailed routing
 set route_adjustment 0.20
@@ -84,7 +90,7 @@ set route_top        M6
 
 # ECO repair on extracted wires (ps)
 set eco_setup_margin 5
-set eco_hold_margin  5
+set eco_hold_margin  14
 
 # scan
 set scan_chains      8

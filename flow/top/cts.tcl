@@ -12,6 +12,18 @@ proc microns {value} {
     return [expr {$value / double($::dbu)}]
 }
 
+# nearest site origin on the rows, in microns, so that fixed trunk cells stand legally
+proc legal_point {x y} {
+    set row [lindex [[ord::get_db_block] getRows] 0]
+    lassign [$row getOrigin] row_x row_y
+    set site [$row getSite]
+    set width [$site getWidth]
+    set height [$site getHeight]
+    set legal_x [expr {$row_x + round(($x * $::dbu - $row_x) / double($width)) * $width}]
+    set legal_y [expr {$row_y + round(($y * $::dbu - $row_y) / double($height)) * $height}]
+    return [list [microns $legal_x] [microns $legal_y]]
+}
+
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -63,11 +75,20 @@ set middle_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 
 set clock_net [[$block findBTerm $clock_port] getNet]
 
-# trunk: centre buffer at the spine's centre below the clock pin, one branch buffer for each
-# half of the die, and a tap buffer at each bank column
+# trunk: a root at the North pin, repeaters down the middle channel to a centre buffer at the
+# spine's centre, one branch buffer for each half of the die, and a tap buffer at each bank
+# column. Each is inserted on the clock port's net, so the last one inserted drives the others.
 set centre [insert_buffer -net [$clock_net getName] -buffer_cell $trunk_buffer \
-    -location [list $middle_x $trunk_y] -buffer_name clock_centre -net_name clock_centre]
+    -location [legal_point $middle_x $trunk_y] -buffer_name clock_centre -net_name clock_centre]
 set centre_net [[$centre findITerm Y] getNet]
+set pin_y [microns [[[$block findBTerm $clock_port] getBBox] yMin]]
+for {set index $trunk_repeaters} {$index > 0} {incr index -1} {
+    set y [expr {$trunk_y + ($pin_y - $trunk_y) * $index / ($trunk_repeaters + 1.0)}]
+    insert_buffer -net [$clock_net getName] -buffer_cell $trunk_buffer -location [legal_point $middle_x $y] \
+        -buffer_name clock_trunk_$index -net_name clock_trunk_$index
+}
+insert_buffer -net [$clock_net getName] -buffer_cell $trunk_buffer \
+    -location [legal_point $middle_x [expr {$pin_y - $trunk_root_offset}]] -buffer_name clock_root -net_name clock_root
 
 set taps {}
 set tap_nets {}
@@ -83,7 +104,7 @@ foreach side {west east} first [list 0 $half] {
         }
     }
     set branch [insert_buffer -load_pins $loads -buffer_cell $trunk_buffer \
-        -location [list $branch_x $trunk_y] -buffer_name clock_branch_$side -net_name clock_branch_$side]
+        -location [legal_point $branch_x $trunk_y] -buffer_name clock_branch_$side -net_name clock_branch_$side]
     set branch_net [[$branch findITerm Y] getNet]
 
     for {set index 0} {$index < $half} {incr index} {
@@ -106,7 +127,7 @@ foreach side {west east} first [list 0 $half] {
             }
         }
         set tap [insert_buffer -load_pins $loads -buffer_cell $trunk_buffer \
-            -location [list $tap_x $trunk_y] -buffer_name clock_tap_$column -net_name clock_tap_$column]
+            -location [legal_point $tap_x $trunk_y] -buffer_name clock_tap_$column -net_name clock_tap_$column]
         lappend taps $tap
         lappend tap_nets [[$tap findITerm Y] getNet]
     }
@@ -114,7 +135,7 @@ foreach side {west east} first [list 0 $half] {
 
 set trunk_nets [list $clock_net $centre_net]
 foreach inst [$block getInsts] {
-    if {[string match clock_branch_* [$inst getName]]} {
+    if {[regexp {^clock_(root|trunk_|branch_)} [$inst getName]]} {
         lappend trunk_nets [[$inst findITerm Y] getNet]
     }
 }
@@ -125,7 +146,7 @@ foreach net $trunk_nets {
 # Trunk cells stay where they were put, and the trunk routes on its layers with double
 # width and spacing.
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(centre|branch_|tap_)} [$inst getName]]} {
+    if {[regexp {^clock_(root|trunk_|centre|branch_|tap_)} [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
@@ -138,29 +159,58 @@ foreach net $trunk_nets {
 # Trees behind the clock gates and the ring node's tree come first, so that the trees below
 # the taps are balanced against the time behind the gates. The tap trees also take the
 # banks' clock pins, at the bank's longest insertion delay ahead of the registers.
-set gated_nets {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net ne "NULL"} {
-            lappend gated_nets $net
-        }
-    }
-}
+# Most of the top's gates hold three registers each, which the gate drives itself, since a
+# buffer there would only add delay and power.
+source $::env(FLOW_DIR)/common/clock_gates.tcl
+set gated_nets [place_clock_gates $gate_cell $small_gate_cell $gate_direct_fanout]
+puts "cts: [llength $gated_nets] clock gates with trees below, the others drive their registers"
+detailed_placement
 set ring_net [[[$block findInst $ring_clock_mux] findITerm Y] getNet]
 puts "cts: [llength $tap_nets] taps, [llength $gated_nets] gated nets, ring node net [$ring_net getName]"
 
 set_wire_rc -clock -layer $cts_wire_layer
-clock_tree_synthesis -clk_nets [lmap net [concat $gated_nets [list $ring_net]] {$net getName}] \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
-clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters
+set tree_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_inverters \
+    -sink_clustering_size $cts_leaf_fanout -sink_clustering_max_diameter $cts_leaf_diameter -max_slew $cts_max_slew]
+clock_tree_synthesis -clk_nets [lmap net [concat $gated_nets [list $ring_net]] {$net getName}] {*}$tree_options
+
+# The tap trees reach the registers alone. The bank pins come off their tap while the trees are
+# built and go back on after, so that each tap drives its two bank pins by equal stubs.
+set bank_pins {}
+foreach net $tap_nets {
+    foreach iterm [net_sinks $net] {
+        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+            lappend bank_pins [list $iterm $net]
+            $iterm disconnect
+        }
+    }
+}
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
+foreach entry $bank_pins {
+    lassign $entry iterm net
+    $iterm connect $net
+}
+puts "cts: [swap_leaf_buffers $leaf_threshold] leaf buffers moved to $leaf_threshold"
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set stage 3_0_tree
 source $::env(FLOW_DIR)/top/clock_report.tcl
+
+# One delay buffer in front of every register tree below a tap, placed beside the tap
+proc delay_registers {tap} {
+    set loads {}
+    foreach iterm [net_sinks [[$tap findITerm Y] getNet]] {
+        if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+            lappend loads [pin_name $iterm]
+        }
+    }
+    lassign [$tap getLocation] x y
+    set name "clock_delay_[incr ::clock_delays]"
+    insert_buffer -load_pins $loads -buffer_cell $::clock_delay_buffer \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+}
 
 # One delay buffer in front of a clock pin, placed at the pin
 proc delay_clock_pin {pin} {
@@ -193,28 +243,6 @@ proc bank_mean {tap} {
     return [expr {[tcl::mathfunc::max {*}$arrivals]}]
 }
 
-# Loads of the first net below a tap that fans out, other than those whose tree reaches a bank's clock pin
-proc register_loads {tap} {
-    set net [[$tap findITerm Y] getNet]
-    set loads [net_sinks $net]
-    while {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-        set loads [net_sinks $net]
-    }
-    set registers {}
-    foreach iterm $loads {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getType] eq "BLOCK"} {
-            continue
-        }
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [lindex [tap_sinks $inst] 1] ne {}} {
-            continue
-        }
-        lappend registers [pin_name $iterm]
-    }
-    return [list $net $registers]
-}
-
 # A tap whose banks' registers come later than its own gets delay buffers in front of its
 # register trees, so that both sides of a path between the top and a bank see the same mean.
 foreach tap $taps {
@@ -223,17 +251,7 @@ foreach tap $taps {
         if {$late < $clock_tolerance} {
             break
         }
-        lassign [register_loads $tap] net loads
-        if {$loads eq {}} {
-            error "cts: no register tree below [$tap getName] to delay"
-        }
-        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-        lassign [$driver getLocation] x y
-        set name "clock_delay_[incr ::clock_delays]"
-        set buffer [insert_buffer -load_pins $loads -buffer_cell $::clock_delay_buffer \
-            -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name]
-        set_dont_touch [get_cells [$buffer getName]]
-        estimate_parasitics -placement
+        delay_registers $tap
     }
     puts [format "cts: %s registers %.1f ps ahead of its banks' after %d delay buffers" [$tap getName] $late $step]
 }
@@ -247,26 +265,11 @@ foreach tap $taps {
         if {$early < $clock_tolerance} {
             break
         }
-        delay_clock_pin [$tap getName]/A
+        delay_registers $tap
     }
     puts [format "cts: %s registers %.1f ps early after %d delay buffers" [$tap getName] $early $step]
 }
 
-# A bank's clock pin whose registers come early gets delay buffers in front of it.
-foreach tap $taps {
-    set mean [tap_mean $tap]
-    foreach pin [lindex [tap_sinks $tap] 1] {
-        for {set step 0} {$step < $clock_delay_steps} {incr step} {
-            set slew [get_property -object_type pin [get_pins $pin] slew_max_rise]
-            set early [expr {$mean - [bank_insertion $slow_lib $slew] - [pin_arrival $pin slow]}]
-            if {$early < $clock_tolerance} {
-                break
-            }
-            delay_clock_pin $pin
-        }
-        puts [format "cts: %s %.1f ps early after %d delay buffers" $pin $early $step]
-    }
-}
 read_constraints
 
 # Repairs leave the trunk, the delay buffers and their nets as they are. Left free, a design
@@ -274,7 +277,7 @@ read_constraints
 # late and its taps 50 ps late.
 set_dont_touch [get_nets [$clock_net getName]]
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(centre|branch_|tap_|delay_)} [$inst getName]]} {
+    if {[regexp {^clock_(root|trunk_|centre|branch_|tap_|delay_)} [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
         set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
     }

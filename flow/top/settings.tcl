@@ -84,18 +84,30 @@ set spare_radius      8.0
 set spare_clearance   3.0
 set spare_spacing     14.0
 
-# clock tree: trunk from the North pin to one tap per bank column, register trees below
+# clock tree: SLVT trunk from the North pin to one tap per bank column, register trees
+# below, delayed to the banks' mean (doc/plan.rst, Clock tree)
 set clock_port        core_clk
-set trunk_buffer      BUFx12f_ASAP7_75t_L
+set trunk_buffer      BUFx24_ASAP7_75t_SL
+set trunk_repeaters   0
+# the root sits this far (um) below the North pin, on the top row of the middle channel
+set trunk_root_offset 5.4
 set trunk_layers      M6-M7
-set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer   BUFx12f_ASAP7_75t_L
+set cts_buffers       {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_root_buffer   BUFx24_ASAP7_75t_SL
 set cts_wire_layer    M5
 set cts_max_skew      25
+set cts_leaf_fanout   64
+set cts_leaf_diameter 60
+set cts_max_slew      70
+set gate_cell         ICGx2_ASAP7_75t_SL
+set small_gate_cell   ICGx2_ASAP7_75t_L
+set gate_direct_fanout 8
+set leaf_threshold    L
 set ring_clock_mux    u_ring_clock_mux.u_mux
-# Delay buffers in front of a column's tap or a bank's clock pin that comes early, until it
-# is within half a buffer's delay (ps) of its aim
-set clock_delay_buffer BUFx4_ASAP7_75t_L
+# Delay buffers in front of a tap's register trees that come early, until they are within
+# half a buffer's delay (ps) of their aim. The delay cell has the input of the trees' root,
+# so that every tap drives the same load and its two bank pins arrive with the others.
+set clock_delay_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_steps 12
 set clock_tolerance   12
 

@@ -1,0 +1,93 @@
+# Clock gates and leaf buffers of a clock tree
+
+# centre of the input pins on a net, or an empty list
+proc sink_centre {net} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] - x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc place_on_row {inst x y} {
+    set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+    $inst setLocation [expr {int($x)}] [expr {int($y) - int($y) % $row_height}]
+    $inst setPlacementStatus PLACED
+}
+
+# Every clock gate moves to the centre of what it drives, so that the tree below it starts
+# where its registers are. A gate with at most direct_fanout sinks takes small_cell and drives
+# them itself; the others take cell. Returns the gated nets that need a tree of their own.
+proc place_clock_gates {cell {small_cell ""} {direct_fanout 0}} {
+    set db [ord::get_db]
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [$inst isFixed]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set centre [sink_centre $net]
+        if {$centre eq {}} {
+            continue
+        }
+        set sinks [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+        if {$sinks <= $direct_fanout} {
+            $inst swapMaster [$db findMaster $small_cell]
+        } else {
+            $inst swapMaster [$db findMaster $cell]
+            lappend nets $net
+        }
+        place_on_row $inst {*}$centre
+    }
+    return $nets
+}
+
+# Buffers that drive registers directly take the threshold voltage flavour given (R, L or SL).
+# Fixed trunk cells and buffers that drive a block's pins stay as they are. Returns the number
+# swapped.
+proc swap_leaf_buffers {flavour} {
+    set db [ord::get_db]
+    set swapped 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set registers 0
+        set blocks 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$master getType] eq "BLOCK"} {
+                incr blocks
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                incr registers
+            }
+        }
+        if {$driver eq "" || $registers == 0 || [$driver isFixed] || $blocks > 0
+            || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        regsub {_ASAP7_75t_[A-Z]+$} [[$driver getMaster] getName] "_ASAP7_75t_$flavour" name
+        set master [$db findMaster $name]
+        if {$master ne "NULL" && $master ne [$driver getMaster]} {
+            $driver swapMaster $master
+            incr swapped
+        }
+    }
+    return $swapped
+}
