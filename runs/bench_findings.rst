@@ -331,3 +331,64 @@ Not run
 The bench of
 ``lsq_bank`` alone that mutant 98 would need does not exist, and the interface still gives no bound for the delay from
 a barrier's conditions to the release of the loads that it holds.
+
+Release 1.3: the fold
+---------------------
+
+With ECO 1 folded into rtl/ and tb/, both levels run the 1.2 bench (runs ``resets`` and ``single_drain`` in place of
+``core_reset`` and ``ring_reset``). ``signoff run signoff/LEVEL.toml --only lock,design,bench -j 4`` passed at both
+levels (build/signoff/fold.lsq_bank.bench, 15 of 15 bench items; build/signoff/fold.lsq_top.bench, 16 of 16), with
+forwarding in 7 cycles, the full workload rates and 62 single-mode drains per 1,000 cycles. Coverage is 100% of lines
+and branches at both levels: the bank 301 of 301 and 82 of 82, the top 990 of 990 and 242 of 242.
+
+The mutant draws are those of release 1.2, since they are drawn from the same RTL (the top's from the patched copy
+then). The top's verdicts equal those of the ECO'd top's 1.2 run: 29 of 30 and 20 of 20, survivor 22 as above. The
+bank lost one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What it does at the ports
+     - Answer
+   * - bank 97 (control)
+     - ``stage5_rob_id_q < retire_prev`` stuck at 1 where the bank's flush stage judges a squash
+     - a violation in the bank's last stage is taken as wrapped past the retire pointer, so a squash of younger slots
+       in that very cycle kills its flush, and the ROB never hears of the violation
+     - second part of tests/cases/store_flush_before_retire.case (run cases)
+
+In release 1.2 the bank was signed off on the 1.1 bench, whose ``ring_reset`` run caught 97. Neither the 1.2 bench's
+reset runs, in the power-up order, nor any other of its runs catches it. We did not trace which event of the 1.1 run
+met it. The testbench is locked and replays only the case files that it lists, so the
+new test is a second part of a listed case rather than a file of its own: after the first part, a load of slot 3
+performs before the older store of slot 2 arrives, the ROB squashes from slot 5 on in cycle 47, and the case expects the
+violation flush of slot 3 in cycle 52, then squashes, retires and sends the load again as the first part does. A sweep
+of the squash over cycles 44 to 53, on a copy of the RTL with the mutation made by hand (build/fold/mut97), failed only
+at cycle 47 ("no flush, expected rob 3 cause 0"); the unchanged RTL passes at every cycle of the sweep. The design was
+not changed.
+
+.. code-block:: text
+
+   lsq_bank before (build/signoff/fold.lsq_bank.mutants)
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+            note: survivor 97 (control): rtl/lsq_bank_flush.sv:136: 'stage5_rob_id_q < retire_prev' stuck at 1,
+                  in the logic of u_flush.flush_valid
+            note: survivor 98 (control): rtl/lsq_bank_result.sv:180: '~reset_n' stuck at 0 in
+                  'stage5_valid_q | res_valid_q | ~reset_n', in the logic of u_result.u_result_clock_gate.enable
+
+   lsq_bank after (build/signoff/fold.lsq_bank.mutants.after)
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+            mutant 97: caught, test=cases; survivor 98 as in release 1.2
+
+   lsq_top before and after (build/signoff/fold.lsq_top.mutants, fold.lsq_top.mutants.after)
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+            note: survivor 22 (all): rtl/lsq_bank_drain.sv:120: '~reset_n' stuck at 0, in the logic of
+                  u_bank4.u_drain.u_response_clock_gate.enable
+
+With the extended case the bench, coverage and mutant checks passed again at both levels
+(build/signoff/fold.LEVEL.bench.after, fold.LEVEL.coverage.after and fold.LEVEL.mutants.after), with the same coverage.
+Survivors 98 and 22 remain, for the reasons given above: neither changes a port of ``lsq_top``.
