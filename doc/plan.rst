@@ -626,3 +626,20 @@ cell, its place, fill), pins, pin order, outline and ports, and holds M7 to M9 a
 cells added, removed, resized and moved at 0 and nets rerouted at 56. The bench and design description are those of
 the patched copies (``designs/lsq_top_eco1.json``). The used spares leave the ECO'd level's spare settings
 (``flow/eco1/settings.tcl``), and the spare check passes on the rest.
+
+Release 1.3: the fold
+---------------------
+
+Release 1.3 folds ECO 1 into the sources. ``rtl/`` is the 1.1 RTL with ``eco/eco1/rtl.patch`` applied, and ``tb/`` the
+1.1 testbench with ``eco/eco1/tb.patch``, which the specification's lock now holds. Both equal, file by file, the
+patched copies that ``make eco1-sources`` wrote before the fold. Both levels' design descriptions run the 1.2 runs
+``resets`` and ``single_drain`` in place of ``core_reset`` and ``ring_reset``, and the top's reset from unknown
+(``make reset-x-lsq_top``) follows the power-up order, with ``make reset-x-lsq_top-unordered-fails`` required to fail.
+
+The ECO level and its stage are gone from main: ``signoff/lsq_top_eco1.toml`` and its limits,
+``designs/lsq_top_eco1.json``, ``flow/eco1/`` and every make and CI target of the ECO'd top. ``make signoff`` and
+``make handoff`` again take the two levels, ``lsq_bank`` and ``lsq_top``, and the top is laid out anew from the folded
+RTL: the metal-only change, the spare map above and the frozen check belong to release 1.2 alone. Its synthesis gives
+18,217 cells (4,741 flops, the four of ECO 1 among them) against 18,236 in 1.2, on the 1.2 bank's views. The sections
+above on ECO 1, ``eco/eco1/`` and runs/eco1.rst stay as the record of how 1.2 was made, and release 1.2 is rebuilt
+from a clean clone of its release commit 12405fc.
