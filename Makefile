@@ -129,7 +129,7 @@ release_checks := \
     scan-enable-lsq_bank view-check-lsq_bank \
     flat-timing port-groups targets-lsq_top closure-lsq_top spares-lsq_top scan-shift-lsq_top reset-x-lsq_top \
     reset-x-lsq_top-unordered-fails equiv-lsq_top scan-enable-lsq_top scan-enable-flat view-check-lsq_top \
-    view-check-fails
+    view-check-fails footprint-lsq_bank footprint-lsq_top footprint-fails recovery-checks recovery-checks-fail
 
 # the whole sign-off of one level into SIGNOFF_OUT/LEVEL
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -159,7 +159,7 @@ ci-layout:
 
 ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure-lsq_bank closure-lsq_top \
     equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x reset-x-lsq_top-unordered-fails \
-    spares-lsq_bank spares-lsq_top checks-fail checks-bad-inputs
+    spares-lsq_bank spares-lsq_top footprint-lsq_bank footprint-lsq_top footprint-fails checks-fail checks-bad-inputs
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails \
     slvt-check-fails closure-check-fails flat-timing port-groups \

@@ -469,24 +469,125 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the middle of the North edge and runs down the middle channel on M7 to the spine's centre, then
-as a balanced trunk along the spine to four taps, one for each bank column. Each tap feeds the clock pins of its two
-banks and the spine registers near it. The top's tree reaches the bank pins earlier than the spine registers by the
-banks' own insertion delay, so that registers on both sides of every top-to-bank path see the same mean arrival.
-``ring_clk`` enters at the middle of the South edge and feeds only the ring node.
+as a balanced trunk along the spine to four taps, one for each bank column. Each tap drives the clock pins of its two
+banks and, through trees of their own, the spine registers near it. The top's tree reaches the bank pins earlier than
+the spine registers by the banks' own insertion delay, so that registers on both sides of every top-to-bank path see
+the same mean arrival. ``ring_clk`` enters at the middle of the South edge and feeds only the ring node.
 
-The bank's timing view gives only its shortest and longest tree path, and the shortest (167.5 ps) lies 15 ps ahead of
-the earliest register clock pin. At SS the midpoint of the two is 180.2 ps at zero input slew, while the mean over the bank's
-5,371 register clock pins is 187.1 ps. The view session therefore writes that mean beside the view, and the top aligns
-with it. The view's delays carry no derate, so the top compares arrivals without the 5% derate as well. With the
-midpoint and the derated arrivals, the banks' registers came 18.2 ps after the top's in the flat run of the whole block
-(means of 478.8 ps against 460.6 ps at SS, late arrivals, on the layout of the second whole top run).
+Release 1.2 closed with a tall tree. Sign-off read ``core_clk`` at the top's registers 406.5 ps after the pin on
+average, 209 to 246 ps of it from the pin to the bank pins and about 200 ps in each bank. Release 1.3 builds both trees
+again to budgets derived below. The budgets are sign-off's terms: the derated mean clock arrival at the level's registers
+at SS, counted from the level's clock pin with the specification's port driver (a ``BUFx4`` RVT cell, about 15 ps into
+the root). The bank's tree must come to at most 150 ps and the top's register mean to at most 330 ps, which leaves
+about 170 ps from the top's pin to a bank pin.
 
-The alignment works tap by tap, one delay buffer (about 24 ps) at a time, to a tolerance of 12 ps. A tap whose
-banks' registers come late gets delay buffers in front of its own register trees, the taps are then aligned with the
-latest, and a bank pin that comes early gets delay buffers in front of it.
+Stage delays come from the kit's SS tables at a 30 ps input slew. They set the cells below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - 10 fF
+     - 20 fF
+     - 40 fF
+   * - ``BUFx24`` SLVT
+     - 26.5 ps
+     - 28.9 ps
+     - 33.8 ps
+   * - ``BUFx16f`` SLVT
+     - 22.6 ps
+     - 25.9 ps
+     - 32.1 ps
+   * - ``BUFx16f`` LVT
+     - 27.2 ps
+     - 31.2 ps
+     - 38.6 ps
+   * - ``ICGx2`` SLVT
+     - 36.0 ps
+     - 57.7 ps
+     - 
+   * - ``ICGx1`` RVT (the RTL's gate)
+     - 85.6 ps
+     - 149.5 ps
+     - 
+
+An LVT buffer stage costs about 35 ps at these loads and an SLVT stage about 28 ps, so a 150 ps budget holds the pin's
+driver and four stages only if most of them are SLVT. The leaves are the one level with many cells (about 180 in a
+bank), and they switch on every edge, so they stay LVT, where their internal power is about 30% lower. The levels above
+them and the clock gates are SLVT. SLVT clock cells add about 1% of each level's cells to its SLVT share.
+
+**Bank.** A bank has 5,404 register clock pins (36 of them on spare flops) and 75 clock gates. The 56 queue-entry gates
+hold 59 or 63 registers each, 13 gates on input and stage registers hold 10 to 126, and 6 gates each clock one
+register-file clock pin. 1,252 registers are ungated. The tree is built so:
+
+* The root, an SLVT ``BUFx24``, stands at the clock pin on the spine-facing edge.
+* Every gate becomes an SLVT ``ICGx2`` and is placed at the centre of the registers that it gates, so that the tree below
+  it starts where they are. The RTL's ``ICGx1`` RVT takes 86 ps into 10 fF, which alone would be 60% of a stage budget.
+  Once the tree is built, a gate whose tree begins with a single buffer drives that buffer's leaves itself, as an SLVT
+  ``ICGx4`` where there is more than one, which takes a stage and its power off most gated registers.
+* A leaf drives at most 64 clock pins within 60 um: 64 pins are 29 fF and the wire about 15 fF, which an LVT
+  ``BUFx16f`` drives in about 40 ps with a 40 ps slew at SS. 64 is the most that the tree builder puts in one cluster.
+  Each gate's registers form their own clusters, so an entry gate takes one leaf and the larger gates two or three; with
+  the ungated registers this gives about 180 leaves.
+* Above the leaves and gates (about 255 loads) the builder adds one or two SLVT levels of about 15 loads each, under a
+  70 ps slew aim and 25 ps of skew.
+
+A gated register then sees the driver (15 ps), the root (33 ps), one upper level (32 ps), the gate (36 ps) and its leaf
+(40 ps), about 156 ps without derate, or 164 ps derated. That is out of the 150 ps budget by about one SLVT buffer's
+difference from LVT at four levels, and the leaves are the only level where that difference buys power. The split
+therefore moves: the bank's budget becomes 160 ps and the top's share from its pin to the bank pins 170 ps, so the
+total of 330 ps stands. runs/recovery.rst gives what sign-off read.
+
+**Top.** The North pin stands in the middle channel, whose rows start 5.4 um below the die's edge. The trunk is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length
+     - Cell at its start
+   * - pin to root
+     - 5.4 um
+     - the port's driver
+   * - root to the spine's centre
+     - 114 um, M7, double width and spacing
+     - SLVT ``BUFx24``
+   * - centre to each half's branch point
+     - 108 um, M6 and M7, double width and spacing
+     - SLVT ``BUFx24``
+   * - branch point to each tap
+     - 54 um
+     - SLVT ``BUFx24``
+   * - tap to each of its two bank pins
+     - 22 um, one stub up and one down
+     - SLVT ``BUFx24`` (the tap)
+
+A repeater halfway down the channel would cost more than it saves: 114 um of double-width M7 is about 0.7 kOhm and 20 fF,
+about 7 ps of wire delay, against about 27 ps for one more stage. The four stages of about 33 ps and the driver give
+about 150 ps from the pin to every bank pin, the same at all eight because the split has equal wire and the same cells
+at each level.
+
+Each tap drives its two bank pins and the root of its own register tree, built like the bank's (SLVT levels, LVT
+leaves of up to 64 registers). 256 of the top's 311 clock gates hold three registers each; those become LVT ``ICGx2``
+and drive their registers themselves, since a buffer there would add a stage and its power to every one of them. The
+other 55 gates are SLVT ``ICGx2`` with a tree below. The bank pins come off their taps while these trees are built, so
+that the builder neither buffers them nor counts them among the registers.
+
+Targets, without derate at SS: a bank pin at about 150 ps, the banks' registers at about 150 + 153 = 303 ps, and the top's
+registers aligned with them, about 320 ps after derate against the 330 ps budget.
+
+The alignment works tap by tap, one delay cell at a time, to a tolerance of 12 ps. A tap whose banks' registers come
+later than its own gets a delay cell in front of its register trees, and the taps are then aligned with the latest.
+The delay cell is an LVT ``BUFx16f``, whose input is that of the trees' root, so every tap drives the same load
+whether it has delay cells or not, and its bank pins stay with the others. Bank pins are never delayed one by one,
+which kept the eight within 10 ps. The alignment is checked at FF as well as SS (``make clock-insertion-lsq_top``).
+
+The bank's timing view gives only its shortest and longest tree path, so the view session writes the mean over the
+bank's register clock pins beside the view, and the top aligns with that mean. The view's delays carry no derate, so
+the top compares arrivals without the 5% derate as well.
 
 Sign-off references every core_clk port to the mean clock arrival at the registers of the layout it reads. For the top
-alone that is the mean over the top's 4,600 registers, and for the whole block it is the mean over about 47,600, of
+alone that is the mean over the top's 4,700 registers, and for the whole block it is the mean over about 48,000, of
 which 43,000 sit in the banks. Aligned within the tolerance, the two references lie at most 12 ps apart, in either
 direction. The top's layout constraints therefore give every core_clk input and output port 12 ps less than its
 budget, so that the layout closes ports for both runs.

@@ -64,3 +64,9 @@ scheme = "qualified"
 from = ["u_ring_node.u_status_crossing.held_data"]
 to = ["u_ring_node.u_status_crossing.destination_data"]
 reason = "the status word is held on core_clk from the request until the acknowledgement, and loaded on ring_clk only when the synchronized request toggles"
+
+# Release 1.3's power target: the whole block at TT below release 1.2's 132.28 mW by at least a quarter of 1.2's clock
+# tree power, eight banks at 1.281 mW and the top at 3.941 mW, so by 3.548 mW (runs/recovery.rst, Baseline)
+[[goal]]
+figure = "power_mw"
+max = 128.73

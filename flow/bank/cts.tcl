@@ -41,6 +41,11 @@ set pin_box [[$block findBTerm $clock_port] getBBox]
 place_on_row $root [$pin_box xMin] [$pin_box yMax]
 puts [format "cts: root %s (%s) at the clock pin" [$root getName] [[$root getMaster] getName]]
 
+# Most gates lead into their registers through a single buffer of the tree, which the gate
+# can drive past itself.
+puts "cts: [bypass_gate_roots $gate_large_cell] buffers behind clock gates removed"
+detailed_placement
+
 # Leaves drive most of the tree's load and toggle on every edge, so they take the lower-leakage,
 # lower-power threshold. The levels above them stay fast.
 puts "cts: [swap_leaf_buffers $leaf_threshold] leaf buffers moved to $leaf_threshold"

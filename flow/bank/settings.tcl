@@ -74,6 +74,7 @@ set cts_leaf_fanout  64
 set cts_leaf_diameter 60
 set cts_max_slew     70
 set gate_cell        ICGx2_ASAP7_75t_SL
+set gate_large_cell  ICGx4_ASAP7_75t_SL
 set leaf_threshold   L
 # Macro clock pins driven straight from the clock port stay off the tree while it is
 # built, and are then clocked from a leaf buffer of their own.

@@ -91,3 +91,47 @@ proc swap_leaf_buffers {flavour} {
     }
     return $swapped
 }
+
+# A gate whose tree begins with a single buffer drives that buffer's loads itself, sized up
+# to large_cell where it then drives more than one, which takes a stage off every gated
+# register. Returns the number of buffers removed.
+proc bypass_gate_roots {large_cell} {
+    set block [ord::get_db_block]
+    set removed 0
+    set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+        expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""}}] ?*]
+    foreach inst $gates {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set root [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$root getMaster] getName]] || [$root isFixed]} {
+            continue
+        }
+        set root_net [[$root findITerm Y] getNet]
+        set moved {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend moved $iterm
+            }
+        }
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$root findITerm A] disconnect
+        odb::dbInst_destroy $root
+        odb::dbNet_destroy $root_net
+        if {[llength $moved] > 1} {
+            $inst swapMaster [[ord::get_db] findMaster $large_cell]
+        }
+        incr removed
+    }
+    return $removed
+}

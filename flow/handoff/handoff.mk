@@ -217,5 +217,6 @@ $(BANK_HANDOFF)/manifest.txt: $(addprefix $(BANK_HANDOFF)/,$(bank_handoff_names)
 $(eval $(call top_handoff_rules,$(TOP_HANDOFF),$(TOP_FINAL_DIR),$(TOP_DIR),$(HANDOFF_STAGE)))
 
 # the released levels: lsq_bank and lsq_top
-handoff: $(BANK_HANDOFF)/manifest.txt $(TOP_HANDOFF)/manifest.txt
+# the delivered views and the footprint that they must keep
+handoff: $(BANK_HANDOFF)/manifest.txt $(TOP_HANDOFF)/manifest.txt footprint-lsq_bank footprint-lsq_top
 .PHONY: handoff handoff-parasitics handoff-parasitics-lsq_bank handoff-parasitics-lsq_top handoff-parasitics-fails
