@@ -120,7 +120,8 @@ set registers {}
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
     set inst [$pin instance]
     if {[[sta::sta_to_db_inst $inst] isBlock] || ![carries_core_clk $pin]} continue
-    if {[llength [lsearch -all [lmap output [get_pins -quiet -of_objects $inst -filter "direction == output"] { sta::is_clock $output }] 1]]} continue
+    set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+    if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
     if {[llength [get_property $pin clocks]] > 1} {
         error "[get_full_name $pin] sees core_clk and another clock"
     }
@@ -137,8 +138,8 @@ if {[dict size $macro_pins]} {
     set macro_found [arrivals [lmap name [dict keys $macro_pins] { get_pins $name }]]
 }
 
-puts [format "insertion: %s %s mean %.1f ps from the pin, spread %.1f to %.1f ps, early %.1f and late %.1f ps, %d registers" \
-    $level $corner $mean $earliest $latest $early_mean $late_mean [llength $registers]]
+puts [format "insertion: %s %s mean %.1f ps from the pin, spread %.1f to %.1f ps, early %.1f and late %.1f ps, %d %s" \
+    $level $corner $mean $earliest $latest $early_mean $late_mean [llength $registers] registers]
 
 # tree
 set levels [lsort -integer -unique [dict values $sink_levels]]
@@ -148,7 +149,8 @@ foreach depth [dict values $sink_levels] {
 }
 puts [format "tree levels: %s %s registers at %s cells from the pin (%s)" $level $corner \
     [expr {[llength $levels] > 1 ? "[lindex $levels 0] to [lindex $levels end]" : [lindex $levels 0]}] \
-    [join [lmap depth [lsort -integer [dict keys $histogram]] { format "%d: %d" $depth [dict get $histogram $depth] }] ", "]]
+    [join [lmap depth [lsort -integer [dict keys $histogram]] { format "%d: %d" $depth [dict get $histogram $depth] }] \
+        ", "]]
 set kinds {buffers {} inverters {} gates {} other {}}
 foreach cell [lsort [dict keys $tree_cells]] {
     set lib_cell [get_lib_cells -quiet */$cell]

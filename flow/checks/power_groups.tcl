@@ -73,7 +73,8 @@ set macro_group [expr {$level eq "lsq_top" ? "banks" : "register_files"}]
 set power {}
 foreach inst [sta::network_leaf_instances] {
     if {[$inst liberty_cell] eq "NULL"} continue
-    dict set power [get_full_name $inst] [list [get_property $inst ref_name] {*}[lrange [sta::instance_power $inst $scene] 0 2]]
+    set figures [lrange [sta::instance_power $inst $scene] 0 2]
+    dict set power [get_full_name $inst] [list [get_property $inst ref_name] {*}$figures]
 }
 
 # internal power on the clock pin of each register
@@ -217,6 +218,7 @@ add groups $macro_group $added
 # report
 set sum 0.0
 set table [open $::env(GROUPS_OUT) w]
+puts $table [list source [file normalize $out] [file mtime $out/report.json]]
 puts $table "group\tpower_mw"
 dict for {group watts} $groups {
     set sum [expr {$sum + $watts}]
@@ -229,10 +231,11 @@ puts "tree cells: $level [tcl::mathop::+ {*}[dict values $tree_cells]]: [lsort -
 puts [format "instances: %s %d flops, %d tree cells, %d macros" $level \
     [llength [lsearch -all [dict values $kinds] flop]] [llength [lsearch -all [dict values $kinds] tree]] $macro_count]
 puts [format "clock nets: %s %d loads that are neither sinks nor tree cells, counted with the tree" $level $other_loads]
-puts [format "clock parts: %s tree internal %.4f mW, tree wire and pins %.4f mW, flop clock pins %.4f mW, %s clock pins %.4f mW, flops' internal on the clock pin %.4f mW" \
-    $level [expr {[dict get $parts tree_internal] * 1e3}] [expr {[dict get $parts tree_switching] * 1e3}] \
-    [expr {[dict get $parts sinks_clock_pins] * 1e3}] $macro_group [expr {[dict get $parts sinks_$macro_group] * 1e3}] \
-    [expr {[dict get $parts clock_pin_internal] * 1e3}]]
+puts [format "clock parts: %s tree internal %.4f mW, tree wire and pins %.4f mW, flop clock pins %.4f mW, %s" $level \
+    [expr {[dict get $parts tree_internal] * 1e3}] [expr {[dict get $parts tree_switching] * 1e3}] \
+    [expr {[dict get $parts sinks_clock_pins] * 1e3}] \
+    [format "%s clock pins %.4f mW, flops' internal on the clock pin %.4f mW" $macro_group \
+        [expr {[dict get $parts sinks_$macro_group] * 1e3}] [expr {[dict get $parts clock_pin_internal] * 1e3}]]]
 puts [format "versus sign-off: %s clock_power_mw %.4f, cells on clock nets here %.4f" $level \
     [figure $report clock_power_mw] [expr {$clock_cells_w * 1e3}]]
 puts [format "versus sign-off: %s macro_power_mw %.4f, %s here %.4f (of which %.4f added)" $level \
@@ -244,7 +247,14 @@ puts [format "versus sign-off: %s leakage_power_mw %.4f, standard cells here %.4
 
 # the banks' own split, at the top
 if {[info exists ::env(BANK_GROUPS)] && $::env(BANK_GROUPS) ne ""} {
+    # The bank's split must be of the same sign-off run as the banks' power here.
     set bank [open $::env(BANK_GROUPS)]
+    gets $bank source
+    set bank_run $::env(BANK_SIGNOFF_DIR)
+    set expected [list source [file normalize $bank_run] [file mtime $bank_run/report.json]]
+    if {$source ne $expected} {
+        error "$::env(BANK_GROUPS) is the split of $source, not of $expected"
+    }
     gets $bank
     set count [llength [get_cells -filter "ref_name == lsq_bank" *]]
     while {[gets $bank line] >= 0} {
