@@ -140,11 +140,23 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # if any of them did. Each step is a make of its own, so that make -n signoff runs none of them.
 signoff: macros
 	$(MAKE) bank-route bank-final-picture
-	$(MAKE) top-route top-final-picture
+	$(MAKE) top-route top-final-picture clock-pictures
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
 	$(MAKE) -k $(release_checks) || status=1; \
 	exit $$status
+
+# pictures of each level's clock tree, the clock nets' wires alone
+clock_picture = DEF_FILE=$(1) IMAGE=$(2) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(3)" \
+    $(call view,flow/common/clock_picture.tcl,$(2:.png=.log)) || { tail -20 $(2:.png=.log); exit 1; }
+
+$(BANK_DIR)/reports/clock.png: $(BANK_FINAL_DIR)/lsq_bank.def flow/common/clock_picture.tcl
+	$(call clock_picture,$<,$@,$(MACRO_LEFS))
+
+$(TOP_DIR)/reports/clock.png: $(TOP_FINAL_DIR)/lsq_top.def flow/common/clock_picture.tcl
+	$(call clock_picture,$<,$@,$(TOP_BLOCK_LEFS))
+
+clock-pictures: $(BANK_DIR)/reports/clock.png $(TOP_DIR)/reports/clock.png
 
 # what CI runs: the sources' checks beside the layout of both levels, then the checks of the layouts
 ci: macros
@@ -161,6 +173,6 @@ ci-checks: early-lsq_bank early-lsq_top targets-lsq_bank targets-lsq_top closure
     equiv-lsq_bank equiv-lsq_top scan-shift-lsq_bank scan-shift-lsq_top reset-x reset-x-lsq_top-unordered-fails \
     spares-lsq_bank spares-lsq_top footprint-lsq_bank footprint-lsq_top footprint-fails checks-fail checks-bad-inputs
 
-.PHONY: signoff $(addprefix signoff-,$(LEVELS)) bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails \
+.PHONY: signoff clock-pictures $(addprefix signoff-,$(LEVELS)) bench ci ci-sources ci-layout ci-checks checks-fail targets-check-fails \
     slvt-check-fails closure-check-fails flat-timing port-groups \
     $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) coverage-$(level) early-$(level) targets-$(level) closure-$(level))

@@ -50,6 +50,10 @@ detailed_placement
 # lower-power threshold. The levels above them stay fast.
 puts "cts: [swap_leaf_buffers $leaf_threshold] leaf buffers moved to $leaf_threshold"
 
+# The middle level's nine SLVT buffers took a fifth of the tree's internal power on the first 1.3 bank, and the
+# tree's mean arrival has room for their LVT delay under its budget.
+puts "cts: [swap_middle_buffers $middle_buffer $middle_threshold] middle buffers moved to $middle_threshold"
+
 # Leaf nets that buffers alone lead back to the clock port, so none behind a clock gate
 set leaves {}
 set nets [list $clock_net]

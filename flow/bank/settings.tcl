@@ -76,6 +76,8 @@ set cts_max_slew     70
 set gate_cell        ICGx2_ASAP7_75t_SL
 set gate_large_cell  ICGx4_ASAP7_75t_SL
 set leaf_threshold   L
+set middle_buffer    BUFx16f_ASAP7_75t_SL
+set middle_threshold L
 # Macro clock pins driven straight from the clock port stay off the tree while it is
 # built, and are then clocked from a leaf buffer of their own.
 set macro_clock_pins {wclk rclk}

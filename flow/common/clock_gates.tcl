@@ -92,8 +92,8 @@ proc swap_leaf_buffers {flavour} {
     return $swapped
 }
 
-# A gate whose tree begins with a single buffer drives that buffer's loads itself, sized up
-# to large_cell where it then drives more than one, which takes a stage off every gated
+# A gate whose tree begins with a single buffer above its leaves drives those leaves itself,
+# sized up to large_cell where there is more than one, which takes a stage off every gated
 # register. Returns the number of buffers removed.
 proc bypass_gate_roots {large_cell} {
     set block [ord::get_db_block]
@@ -114,12 +114,20 @@ proc bypass_gate_roots {large_cell} {
         if {![string match BUF* [[$root getMaster] getName]] || [$root isFixed]} {
             continue
         }
+        # A buffer that drives registers itself is the gate's only leaf and stays.
         set root_net [[$root findITerm Y] getNet]
         set moved {}
+        set registers 0
         foreach iterm [$root_net getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend moved $iterm
+                if {[[[$iterm getInst] getMaster] isSequential]} {
+                    incr registers
+                }
             }
+        }
+        if {$registers > 0} {
+            continue
         }
         foreach iterm $moved {
             $iterm disconnect
@@ -134,4 +142,38 @@ proc bypass_gate_roots {large_cell} {
         incr removed
     }
     return $removed
+}
+
+# Buffers of the tree's middle levels, those of the given master that neither sit at the
+# root nor drive registers, take the twin of the given flavour. Returns the number swapped.
+proc swap_middle_buffers {master_name flavour} {
+    set db [ord::get_db]
+    regsub {_ASAP7_75t_[A-Z]+$} $master_name "_ASAP7_75t_$flavour" twin_name
+    set twin [$db findMaster $twin_name]
+    set swapped 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[[$iterm getInst] getMaster] isSequential]
+                      && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$driver eq "" || $registers > 0 || [[$driver getMaster] getName] ne $master_name} {
+            continue
+        }
+        set input_net [[$driver findITerm A] getNet]
+        if {[llength [$input_net getBTerms]] > 0} {
+            continue
+        }
+        $driver swapMaster $twin
+        incr swapped
+    }
+    return $swapped
 }

@@ -189,6 +189,8 @@ foreach entry $bank_pins {
     lassign $entry iterm net
     $iterm connect $net
 }
+puts "cts: [bypass_gate_roots $gate_large_cell] buffers behind clock gates removed"
+detailed_placement
 puts "cts: [swap_leaf_buffers $leaf_threshold] leaf buffers moved to $leaf_threshold"
 
 set ::clock_tree_built 1

@@ -11,6 +11,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The port budgets count from the register nearest the mean clock arrival, which is chosen again on the extracted
 # wires. Taken from the estimates at the start of the session, it read the worst port path 13 ps better.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# The swaps below are judged on the final layout as sign-off extracts it. On the spine crossings into the far banks
+# sign-off read 20 ps less setup than this extraction, mostly in the vias of their long wires.
+read_spef $::env(SPEF_FILE)
 read_constraints
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
@@ -84,13 +88,15 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 
-# Hold under the target is repaired too: the closure keeps at least the +6.6 ps that sign-off read on run 11, and
+# Setup under the target is repaired on the routed layout, since the SLVT swap cannot speed a long wire from a pin
+# (scan_in[56] to u_bank6 read +27.6 ps at sign-off on one 1.3 top). Hold under the target is repaired too: the
+# closure keeps at least the +6.6 ps that sign-off read on run 11, and
 # sign-off read the routed top's hold as the flow did.
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-if {$setup_before < 0 || $hold_before < $eco_hold_target} {
+if {$setup_before < $eco_setup_target || $hold_before < $eco_hold_target} {
     remove_fillers
-    repair_routed_timing -setup_margin 0 -hold_margin $eco_hold_target \
+    repair_routed_timing -setup_margin $eco_setup_target -hold_margin $eco_hold_target \
         -extract_args [list -ext_model_file $::env(RCX_RULES)] \
         -route_args [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
     filler_placement $::env(FILL_CELLS)

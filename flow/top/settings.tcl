@@ -100,6 +100,7 @@ set cts_leaf_fanout   64
 set cts_leaf_diameter 60
 set cts_max_slew      70
 set gate_cell         ICGx2_ASAP7_75t_SL
+set gate_large_cell   ICGx4_ASAP7_75t_SL
 set small_gate_cell   ICGx2_ASAP7_75t_L
 set gate_direct_fanout 8
 set leaf_threshold    L
@@ -115,11 +116,16 @@ set clock_tolerance   12
 set setup_margin      10
 set hold_margin       10
 
-# ECO: paths with less setup slack than this (ps) get SLVT cells. Sign-off read an internal path of the routed top
-# 2.2 ps worse than the flow did, and the closure keeps at least the +22.4 ps that sign-off read on run 11.
-set eco_swap_margin   15
+# ECO: paths with less setup slack than this (ps) get SLVT cells. On the spine-crossing paths into the far banks
+# sign-off reads about 20 ps less than the flow (+10.4 ps against +30.0 ps on the first 1.3 top), so the ECO aims at
+# 50 ps to keep release 1.1's +29.2 ps at sign-off.
+set eco_swap_margin   50
 # The swap stops at this SLVT share of the logic cells (%), a point under the specification's 25%
 set eco_slvt_cap      24.0
+# setup slack (ps) that the ECO's routed repair aims at, on the router's extraction and the layout's budgets. Sign-off
+# gives port paths the 12 ps of the port allowance back, and the router reads a long wire from a pin a few ps faster
+# than sign-off, so 30 ps here keeps release 1.1's +29.2 ps there.
+set eco_setup_target  30
 
 # scan
 set scan_chains       4

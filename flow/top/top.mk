@@ -195,13 +195,21 @@ $(TOP_DIR)/reports/final.png: $(TOP_FINAL_DIR)/lsq_top.def flow/top/picture.tcl
 	    $(call view,flow/top/picture.tcl,$(TOP_DIR)/reports/final_picture.log) \
 	    || { tail -20 $(TOP_DIR)/reports/final_picture.log; exit 1; }
 
+# the final layout as sign-off extracts it, on which the ECO judges its swaps
+$(TOP_DIR)/5_final.spef: $(TOP_DIR)/5_final.odb flow/common/extract.tcl flow/common/cut_resistance.tcl
+	DEF_FILE=$(TOP_DIR)/5_final.def SPEF_FILE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" \
+	    SET_RC_TCL=$(SET_RC_TCL) RCX_RULES=$(RCX_RULES) $(call view,flow/common/extract.tcl,$(TOP_DIR)/reports/5_final_extract.log) \
+	    || { tail -20 $(TOP_DIR)/reports/5_final_extract.log; exit 1; }
+	grep '^extract:' $(TOP_DIR)/reports/5_final_extract.log
+
 # ECO on the final database: repairs what extraction shows, and writes its database in any case
-$(TOP_DIR)/6_eco.sum: $(TOP_DIR)/5_final.odb FORCE
-	$(call content_sum,$(TOP_DIR)/5_final.odb $(TOP_TIMED_INPUTS) flow/top/eco.tcl flow/top/clock_report.tcl, \
-	    $(FAST_LIB_FILES) $(FILL_CELLS))
+$(TOP_DIR)/6_eco.sum: $(TOP_DIR)/5_final.odb $(TOP_DIR)/5_final.spef FORCE
+	$(call content_sum,$(TOP_DIR)/5_final.odb $(TOP_DIR)/5_final.spef $(TOP_TIMED_INPUTS) flow/top/eco.tcl \
+	    flow/top/clock_report.tcl,$(FAST_LIB_FILES) $(FILL_CELLS))
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.sum
-	$(top_timed_env) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) IN_DB=$(TOP_DIR)/5_final.odb OUT_DB=$@ \
+	$(top_timed_env) FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SPEF_FILE=$(TOP_DIR)/5_final.spef \
+	    IN_DB=$(TOP_DIR)/5_final.odb OUT_DB=$@ \
 	    $(call pnr,flow/top/eco.tcl,$(TOP_DIR)/6_eco.log) \
 	    || { tail -20 $(TOP_DIR)/6_eco.log; exit 1; }
 	grep '^eco:' $(TOP_DIR)/6_eco.log
