@@ -535,8 +535,8 @@ register-file clock pin. 1,252 registers are ungated. The tree is built so:
 A gated register then sees the driver (15 ps), the root (33 ps), one upper level (32 ps), the gate (36 ps) and its leaf
 (40 ps), about 156 ps without derate, or 164 ps derated. That is out of the 150 ps budget by about one SLVT buffer's
 difference from LVT at four levels, and the leaves are the only level where that difference buys power. The split
-therefore moves: the bank's budget becomes 160 ps and the top's share from its pin to the bank pins 170 ps, so the
-total of 330 ps stands. runs/recovery.rst gives what sign-off read.
+therefore moves to what the derivation gives: the bank's budget becomes 165 ps and the top's share from its pin to the
+bank pins 165 ps, so the total of 330 ps stands. runs/recovery.rst gives what sign-off read.
 
 **Top.** The North pin stands in the middle channel, whose rows start 5.4 um below the die's edge. The trunk is:
 
@@ -577,7 +577,10 @@ Targets, without derate at SS: a bank pin at about 150 ps, the banks' registers 
 registers aligned with them, about 320 ps after derate against the 330 ps budget.
 
 The alignment works tap by tap, one delay cell at a time, to a tolerance of 12 ps. A tap whose banks' registers come
-later than its own gets a delay cell in front of its register trees, and the taps are then aligned with the latest.
+later than its own gets a delay cell in front of its register trees. The aim lies 15 ps ahead of the banks' mean,
+because routing made the register trees 15 to 33 ps later than their placed estimate while the trunk to the bank pins
+moved by 3 ps at most. The taps are not aligned with each other beyond that: raising every tap to the latest one put
+the top's registers 21 to 33 ps after the banks' on one routed top, and its paths into the far banks failed by 14.7 ps.
 The delay cell is an LVT ``BUFx16f``, whose input is that of the trees' root, so every tap drives the same load
 whether it has delay cells or not, and its bank pins stay with the others. Bank pins are never delayed one by one,
 which kept the eight within 10 ps. The alignment is checked at FF as well as SS (``make clock-insertion-lsq_top``).

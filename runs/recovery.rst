@@ -331,7 +331,7 @@ it back.
      - ``power-groups-lsq_top POWER_TARGETS=1``
    * - bank mean register arrival, SS
      - 203.0 ps
-     - at most 160 ps
+     - at most 165 ps
      - ``clock-insertion-lsq_bank CLOCK_TARGETS=1``
    * - top mean register arrival, SS
      - 406.8 ps
@@ -342,13 +342,14 @@ it back.
      - at most 10 ps
      - ``clock-insertion-lsq_top CLOCK_TARGETS=1``
 
-The plan first gave the bank 150 ps of the 330 ps and then moved the split to 160 ps in a bank and 170 ps from the
+The plan first gave the bank 150 ps of the 330 ps and then moved the split to 165 ps in a bank and 165 ps from the
 top's pin to the bank pins, since a gated register's path through the driver, root, one upper level, its gate and an
 LVT leaf comes to about 164 ps derated (Inshore-LSQ plan, Clock tree). The targets stand in flow/checks/recovery.mk
 (``CLOCK_TREE_TARGET_*_MW``, ``BLOCK_POWER_TARGET_MW``, ``INSERTION_TARGET_*_PS``, ``BANK_PIN_SPREAD_TARGET_PS``), and
 the top's sign-off configuration holds ``power_mw`` to 128.73 mW as a goal of its own. The baseline command checked
 the bank against 150 ps. After the plan's change the bank's check was run again at 160 ps (``make
-clock-insertion-lsq_bank-SS CLOCK_TARGETS=1`` with the same variables), and it fails at 203.0 ps either way. On 1.2
+clock-insertion-lsq_bank-SS CLOCK_TARGETS=1`` with the same variables), and it fails at 203.0 ps at any of these
+bounds. On 1.2
 every one of the project's target checks fails, for example::
 
     FAIL power target: lsq_top clock_tree 3.941 mW, at most 2.955 mW
@@ -373,7 +374,7 @@ Notes
 
 * The bank's sign-off mean in 1.2 is 203.0 ps, not the 197 ps of release 1.0's bank record. It counts from the pin
   with the specification's ``BUFx4`` driver, whose own delay at SS is 19.5 ps late (``core_clk (in)`` in the bank's
-  setup report), so a 160 ps bank target leaves about 140 ps to the tree itself.
+  setup report), so a 165 ps bank target leaves about 145 ps to the tree itself.
 * The ECO'd top reads 406.76 ps and 4.5025 mW of ``clock_power_mw``. The 406.5 ps and 4.49 mW often quoted for 1.2
   are the 1.1 top's (``lsq_top``), which ECO 1 changed slightly.
 * The bank pins read 208.2 to 243.0 ps at SS here, midpoints in sign-off's timer, against the 209 to 246 ps that the

@@ -83,10 +83,10 @@ power-targets-fails:
 
 # core_clk insertion at SS and FF
 
-# The plan's split of the 330 ps: 160 ps in a bank and 170 ps from the top's pin to the bank pins (Inshore-LSQ plan,
+# The plan's split of the 330 ps: 165 ps in a bank and 165 ps from the top's pin to the bank pins (Inshore-LSQ plan,
 # Clock tree).
 CLOCK_TARGETS ?=
-INSERTION_TARGET_lsq_bank_PS ?= 160
+INSERTION_TARGET_lsq_bank_PS ?= 165
 INSERTION_TARGET_lsq_top_PS  ?= 330
 BANK_PIN_SPREAD_TARGET_PS    ?= 10
 

@@ -247,29 +247,17 @@ proc bank_mean {tap} {
 
 # A tap whose banks' registers come later than its own gets delay buffers in front of its
 # register trees, so that both sides of a path between the top and a bank see the same mean.
+# The aim is the routed trees: routing made the register trees later than their placed estimate
+# by the allowance, while the trunk's wires were estimated within a few ps.
 foreach tap $taps {
     for {set step 0} {$step < $clock_delay_steps} {incr step} {
-        set late [expr {[bank_mean $tap] - [tap_mean $tap]}]
+        set late [expr {[bank_mean $tap] - $register_routing_allowance - [tap_mean $tap]}]
         if {$late < $clock_tolerance} {
             break
         }
         delay_registers $tap
     }
     puts [format "cts: %s registers %.1f ps ahead of its banks' after %d delay buffers" [$tap getName] $late $step]
-}
-
-# The tap trees differ in load, so a tap whose registers come early gets delay buffers in
-# front of it until it is within the tolerance of the latest tap.
-set latest [tcl::mathfunc::max {*}[lmap tap $taps {tap_mean $tap}]]
-foreach tap $taps {
-    for {set step 0} {$step < $clock_delay_steps} {incr step} {
-        set early [expr {$latest - [tap_mean $tap]}]
-        if {$early < $clock_tolerance} {
-            break
-        }
-        delay_registers $tap
-    }
-    puts [format "cts: %s registers %.1f ps early after %d delay buffers" [$tap getName] $early $step]
 }
 
 read_constraints

@@ -109,6 +109,9 @@ set ring_clock_mux    u_ring_clock_mux.u_mux
 # half a buffer's delay (ps) of their aim. The delay cell has the input of the trees' root,
 # so that every tap drives the same load and its two bank pins arrive with the others.
 set clock_delay_buffer BUFx16f_ASAP7_75t_L
+# ps by which the routed register trees come later than the tree's placed estimate (15 to 33 ps on the 1.3 tops,
+# against 0 to 3 ps at the bank pins)
+set register_routing_allowance 15
 set clock_delay_steps 12
 set clock_tolerance   12
 
