@@ -1,7 +1,8 @@
-# lsq_bank: synthesis, floorplan, placement, clock tree, routing and ECO, each stage saved under $(BANK_DIR)
+# lsq_bank: synthesis, floorplan, placement, clock tree, routing, ECO and power recovery, each stage saved under
+# $(BANK_DIR)
 #
 #   make bank-synth | bank-floorplan | bank-place | bank-picture
-#   make bank-cts | bank-route | bank-gds | bank-final-picture | bank-eco
+#   make bank-cts | bank-route | bank-gds | bank-final-picture | bank-eco | bank-power
 #   make bank-synth BANK_LQ_ENTRIES=24 BANK_DIR=build/lsq_bank/lq24
 
 ifndef PNR_TOOL
@@ -175,11 +176,31 @@ $(BANK_DIR)/6_eco.odb: $(BANK_DIR)/6_eco.sum
 	@grep 'Number of violations' $(BANK_DIR)/6_eco.log | tail -1 | sed 's/.*= */eco: router violations left: /'
 	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/6_eco.rpt
 
-# the signed-off database is the ECO's
-$(BANK_FINAL_DIR)/lsq_bank.def: $(BANK_DIR)/6_eco.odb
+# power recovery on the ECO's database: a higher threshold voltage where setup slack allows, with fill again,
+# timed on the ECO's layout as sign-off extracts it
+$(BANK_DIR)/6_eco.spef: $(BANK_DIR)/6_eco.odb flow/common/extract.tcl flow/common/cut_resistance.tcl
+	@DEF_FILE=$(BANK_DIR)/6_eco.def SPEF_FILE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	    SET_RC_TCL=$(SET_RC_TCL) RCX_RULES=$(RCX_RULES) $(call view,flow/common/extract.tcl,$(BANK_DIR)/reports/6_eco_extract.log) \
+	    || { tail -20 $(BANK_DIR)/reports/6_eco_extract.log; exit 1; }
+	@grep '^extract:' $(BANK_DIR)/reports/6_eco_extract.log
+
+$(BANK_DIR)/7_power.sum: $(BANK_DIR)/6_eco.odb $(BANK_DIR)/6_eco.spef FORCE
+	$(call content_sum,$(BANK_DIR)/6_eco.odb $(BANK_DIR)/6_eco.spef $(BANK_FLOW) flow/common/power_swap.tcl \
+	    flow/common/report.tcl,$(FAST_LIB_FILES) $(FILL_CELLS) $(DONT_USE_CELLS))
+
+$(BANK_DIR)/7_power.odb: $(BANK_DIR)/7_power.sum
+	@echo "power recovery: log in $(BANK_DIR)/7_power.log"
+	@$(bank_timed_env) SETTINGS=flow/bank/settings.tcl FILL_CELLS="$(FILL_CELLS)" SPEF_FILE=$(BANK_DIR)/6_eco.spef \
+	    IN_DB=$(BANK_DIR)/6_eco.odb OUT_DB=$@ $(call pnr,flow/common/power_swap.tcl,$(BANK_DIR)/7_power.log) \
+	    || { tail -20 $(BANK_DIR)/7_power.log; exit 1; }
+	@grep '^power:' $(BANK_DIR)/7_power.log
+	@sed -n '1,/^Design area/p' $(BANK_DIR)/reports/7_power.rpt
+
+# the signed-off database is the power recovery's
+$(BANK_FINAL_DIR)/lsq_bank.def: $(BANK_DIR)/7_power.odb
 	mkdir -p $(BANK_FINAL_DIR)
-	cp $(BANK_DIR)/6_eco.odb $(BANK_FINAL_DIR)/lsq_bank.odb
-	cp $(BANK_DIR)/6_eco.def $(BANK_FINAL_DIR)/lsq_bank.def
+	cp $(BANK_DIR)/7_power.odb $(BANK_FINAL_DIR)/lsq_bank.odb
+	cp $(BANK_DIR)/7_power.def $(BANK_FINAL_DIR)/lsq_bank.def
 	tclsh flow/macros/check_shapes.tcl $(BANK_FINAL_DIR)/lsq_bank.def
 
 bank-synth: $(BANK_NETLIST)
@@ -191,4 +212,6 @@ bank-route: $(BANK_FINAL_DIR)/lsq_bank.gds
 bank-gds: $(BANK_FINAL_DIR)/lsq_bank.gds
 bank-final-picture: $(BANK_DIR)/reports/final.png
 bank-eco: $(BANK_DIR)/6_eco.odb
-.PHONY: bank-synth bank-floorplan bank-place bank-picture bank-cts bank-route bank-gds bank-final-picture bank-eco
+bank-power: $(BANK_DIR)/7_power.odb
+.PHONY: bank-synth bank-floorplan bank-place bank-picture bank-cts bank-route bank-gds bank-final-picture bank-eco \
+    bank-power

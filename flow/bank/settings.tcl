@@ -101,3 +101,11 @@ set scan_in_port     scan_in
 set scan_out_port    scan_out
 set scan_enable_port scan_en
 set scan_out_buffer  BUFx2_ASAP7_75t_L
+
+# power recovery
+# Each step swaps cells to the twin of a higher threshold voltage, which has the same outline and pins, so that no
+# net is routed again. Registers, clock cells, spares and the fan-in of the output ports keep their flavour.
+set power_steps        {SL L L R}
+set power_keep_paths   {ports output}
+# setup slack (ps, SS, on sign-off's extraction) that a path through a swapped cell keeps, above release 1.1's +23.1 ps
+set power_setup_margin 30

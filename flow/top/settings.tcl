@@ -138,3 +138,15 @@ set scan_enable_port  scan_en
 set scan_out_buffer   BUFx2_ASAP7_75t_L
 # first stage of every two-flop synchronizer, which no chain may end on
 set sync_first_stage  *.meta*
+
+# power recovery
+# Each step swaps cells to the twin of a higher threshold voltage, which has the same outline and pins, so that no
+# net is routed again. Registers, clock cells, spares and the cells from the banks' outputs to the next register or
+# port keep their flavour.
+set power_steps        {SL L L R}
+set power_keep_paths   {lsq_bank output}
+# Setup slack (ps, SS, on sign-off's extraction and the layout's port budgets) that a path through a swapped cell
+# keeps. The flat run reads a path into a bank up to 27 ps worse than the top does on the bank's view, because it
+# counts the bank's own registers (u_steer.retire_pointer[4] into u_bank3 after a trial at 30 ps: +33.6 ps at the
+# top, +6.9 ps flat), so 50 ps keeps such paths above release 1.1's flat +18.5 ps.
+set power_setup_margin 50

@@ -1,9 +1,8 @@
 # lsq_top: synthesis with the banks as hardened blocks, floorplan, placement, clock tree,
-# routing and ECO,
-# each stage saved under $(TOP_DIR)
+# routing, ECO and power recovery, each stage saved under $(TOP_DIR)
 #
 #   make top-synth | top-floorplan | top-place | top-picture
-#   make top-cts | top-route | top-gds | top-final-picture | top-eco
+#   make top-cts | top-route | top-gds | top-final-picture | top-eco | top-power
 
 ifndef PNR_TOOL
 include tools/tools.mk
@@ -216,11 +215,31 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.sum
 	tclsh flow/macros/check_shapes.tcl $(TOP_DIR)/6_eco.def
 	sed -n '1,/^Design area/p' $(TOP_DIR)/reports/6_eco.rpt
 
-# the signed-off database is the ECO's
-$(TOP_FINAL_DIR)/lsq_top.def: $(TOP_DIR)/6_eco.odb
+# power recovery on the ECO's database: a higher threshold voltage where setup slack allows, with fill again,
+# timed on the ECO's layout as sign-off extracts it
+$(TOP_DIR)/6_eco.spef: $(TOP_DIR)/6_eco.odb flow/common/extract.tcl flow/common/cut_resistance.tcl
+	DEF_FILE=$(TOP_DIR)/6_eco.def SPEF_FILE=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" \
+	    SET_RC_TCL=$(SET_RC_TCL) RCX_RULES=$(RCX_RULES) $(call view,flow/common/extract.tcl,$(TOP_DIR)/reports/6_eco_extract.log) \
+	    || { tail -20 $(TOP_DIR)/reports/6_eco_extract.log; exit 1; }
+	grep '^extract:' $(TOP_DIR)/reports/6_eco_extract.log
+
+$(TOP_DIR)/7_power.sum: $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef FORCE
+	$(call content_sum,$(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_TIMED_INPUTS) flow/common/power_swap.tcl, \
+	    $(FAST_LIB_FILES) $(FILL_CELLS) $(DONT_USE_CELLS))
+
+$(TOP_DIR)/7_power.odb: $(TOP_DIR)/7_power.sum
+	$(top_timed_env) SETTINGS=flow/top/settings.tcl FILL_CELLS="$(FILL_CELLS)" SPEF_FILE=$(TOP_DIR)/6_eco.spef \
+	    IN_DB=$(TOP_DIR)/6_eco.odb OUT_DB=$@ $(call pnr,flow/common/power_swap.tcl,$(TOP_DIR)/7_power.log) \
+	    || { tail -20 $(TOP_DIR)/7_power.log; exit 1; }
+	grep '^power:' $(TOP_DIR)/7_power.log
+	tclsh flow/macros/check_shapes.tcl $(TOP_DIR)/7_power.def
+	sed -n '1,/^Design area/p' $(TOP_DIR)/reports/7_power.rpt
+
+# the signed-off database is the power recovery's
+$(TOP_FINAL_DIR)/lsq_top.def: $(TOP_DIR)/7_power.odb
 	mkdir -p $(TOP_FINAL_DIR)
-	cp $(TOP_DIR)/6_eco.odb $(TOP_FINAL_DIR)/lsq_top.odb
-	cp $(TOP_DIR)/6_eco.def $(TOP_FINAL_DIR)/lsq_top.def
+	cp $(TOP_DIR)/7_power.odb $(TOP_FINAL_DIR)/lsq_top.odb
+	cp $(TOP_DIR)/7_power.def $(TOP_FINAL_DIR)/lsq_top.def
 	tclsh flow/macros/check_shapes.tcl $(TOP_FINAL_DIR)/lsq_top.def
 
 # feed points under the bump pads, which the top's sign-off configuration includes; commit the file after a grid change
@@ -231,7 +250,8 @@ top-route: $(TOP_FINAL_DIR)/lsq_top.gds
 top-gds: $(TOP_FINAL_DIR)/lsq_top.gds
 top-final-picture: $(TOP_DIR)/reports/final.png
 top-eco: $(TOP_DIR)/6_eco.odb
-.PHONY: top-route top-gds top-final-picture top-eco top-bumps
+top-power: $(TOP_DIR)/7_power.odb
+.PHONY: top-route top-gds top-final-picture top-eco top-power top-bumps
 
 # buffers of the final top by the step that added them and by net group
 top-buffers: $(TOP_DIR)/6_eco.odb
