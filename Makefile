@@ -73,12 +73,13 @@ slvt-check-fails: $(BANK_FINAL_DIR)/lsq_bank.def
 
 checks-fail: targets-check-fails slvt-check-fails macros-check-fails
 
-# router violations and slack of each level's last routed stage, against signoff/pending
+# router violations of each level's last routed stage and slack of its final database, against signoff/pending; the
+# power recovery after the ECO swaps cells in place and routes nothing
 closure-lsq_bank: $(BANK_FINAL_DIR)/lsq_bank.def
-	tclsh flow/checks/closure.tcl lsq_bank $(BANK_DIR)/reports/6_eco.rpt $(BANK_DIR)/reports/6_eco_drc.rpt signoff/pending
+	tclsh flow/checks/closure.tcl lsq_bank $(BANK_DIR)/reports/7_power.rpt $(BANK_DIR)/reports/6_eco_drc.rpt signoff/pending
 
 closure-lsq_top: $(TOP_FINAL_DIR)/lsq_top.def
-	tclsh flow/checks/closure.tcl lsq_top $(TOP_DIR)/reports/6_eco.rpt $(TOP_DIR)/reports/6_eco_drc.rpt signoff/pending
+	tclsh flow/checks/closure.tcl lsq_top $(TOP_DIR)/reports/7_power.rpt $(TOP_DIR)/reports/6_eco_drc.rpt signoff/pending
 
 # The closure check must fail on a missed hold and on one router marker that nothing lists.
 closure-check-fails:
