@@ -388,3 +388,186 @@ Notes
 * A register reached by ``core_clk`` and another clock stops the insertion check, since the arrival properties do not
   tell the clocks apart. None is in the functional mode, and the shift mode was not measured.
 * Only the functional mode was measured, and hold-side OCV was not.
+
+Release 1.3 against the targets
+-------------------------------
+
+The release 1.3 layouts were signed off in this checkout before the release run and again in the release run, whose
+final DEFs are the same to the byte (runs/release.rst). The figures below are sign-off's, read by the same scripts as
+the baseline (``make recovery-checks`` with ``SIGNOFF_OUT=build/signoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+     - Target
+   * - bank mean register arrival, SS (FF)
+     - 203.0 ps (116.7 ps)
+     - 160.5 ps (105.1 ps)
+     - at most 165 ps
+   * - top mean register arrival, SS (FF)
+     - 406.8 ps (242.7 ps)
+     - 312.8 ps (215.1 ps)
+     - at most 330 ps
+   * - eight bank pins, latest less earliest, SS
+     - 34.8 ps
+     - 6.4 ps
+     - at most 10 ps
+   * - bank clock tree power, TT
+     - 1.2814 mW
+     - 0.9444 mW (-26.3%)
+     - at most 0.961 mW
+   * - top clock tree power, TT
+     - 3.9411 mW
+     - 2.6452 mW (-32.9%)
+     - at most 2.955 mW
+   * - whole block ``power_mw``, TT
+     - 132.2832 mW
+     - 127.5779 mW (-4.71 mW)
+     - at most 128.735 mW
+   * - bank register clock spread, SS (sign-off's ``clock_skew_ns``)
+     - 11.9 ps
+     - 45.8 ps
+     - no worse than 1.2: missed, in signoff/pending
+
+Power by group at TT, each level's own cells (the top's banks are the bank's figure eight times):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bank 1.2
+     - Bank 1.3
+     - Top 1.2
+     - Top 1.3
+   * - register files or banks
+     - 7.846
+     - 7.839
+     - 115.499
+     - 112.099
+   * - clock tree
+     - 1.281
+     - 0.944
+     - 3.941
+     - 2.645
+   * - flops' clock pins
+     - 2.479
+     - 2.512
+     - 2.825
+     - 2.851
+   * - rest of the registers
+     - 0.395
+     - 0.402
+     - 1.246
+     - 1.266
+   * - combinational
+     - 2.365
+     - 2.275
+     - 8.636
+     - 8.673
+   * - leakage RVT, LVT, SLVT
+     - 0.002, 0.025, 0.040
+     - 0.002, 0.023, 0.013
+     - 0.002, 0.018, 0.117
+     - 0.003, 0.021, 0.020
+   * - total (sign-off's ``power_mw``)
+     - 14.433
+     - 14.011
+     - 132.283
+     - 127.578
+
+The trees give 3.3 mW of the block's 4.7 mW: 0.34 mW in each bank and 1.30 mW at the top. The power recovery stage
+gives most of the rest in leakage and in the banks' logic (runs/power_recovery.rst). The flops' own clock pins did not
+move, as expected.
+
+The trees as built
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells from the pin to a register
+     - Tree cells
+     - Tree wire
+   * - bank, 1.2
+     - 5 to 6
+     - 468 buffers, 75 ``ICGx1`` RVT
+     - 15,418 um
+   * - bank, 1.3
+     - 4 (5,284 registers) to 5 (120)
+     - 192 buffers (171 LVT ``BUFx16f`` leaves and middle buffers, 11 LVT and 10 SLVT ``BUFx24``), 50 SLVT ``ICGx4``
+       and 25 SLVT ``ICGx2``
+     - 13,780 um
+   * - top, 1.2
+     - 11 to 14
+     - 943 buffers, 311 ``ICGx1`` RVT
+     - 21,514 um
+   * - top, 1.3
+     - 8 to 10
+     - 239 buffers, 256 LVT ``ICGx2`` driving three registers each, 55 SLVT gates with trees
+     - 16,072 um
+
+The plan's derivation gave about 156 ps without derate for a gated bank register, 164 ps derated. Sign-off read
+160.5 ps, and 145.2 to 175.8 ps between the early and late register arrivals. The top's bank pins were derived at about
+150 ps without derate; the routed flow's clock report reads 160.1 to 166.2 ps, so the trunk's wire came out about 12 ps
+slower than the table's loads, and the top's mean still lies 17 ps under its budget. The clock OCV of the worst 20
+setup paths at SS is 5.2 to 14.5 ps in the bank (1.2: 9.2 to 20.4 ps) and 16.4 to 29.6 ps at the top (1.2: 12.7 to
+41.0 ps).
+
+Each tree was judged at the clock tree stage on the placed database before routing. What limited each try:
+
+* Bank, the tree builder with LVT levels throughout and leaves of up to 64 registers: 181 ps at the placed estimate.
+  The four LVT stages are the limit, which the derivation's table shows.
+* Bank, SLVT above the leaves, LVT leaves, gates at the centre of their registers: 158 ps, 1.39 mW of clock power at
+  the placed estimate against 1.74 mW for the 1.2 tree. This is the tree built.
+* Bank, gates driving their registers directly as leaves of the tree: 157 ps, but 260 to 330 ps of slew at the
+  registers of the 59- and 63-register entry gates. Dropped.
+* Bank, a gate drives past its tree's single first buffer: 159 ps and 66 buffers fewer, but on the routed bank a gate
+  that bypassed the leaf itself drove 59 registers with 94 ps of clock slew at TT (limit 60). The bypass now keeps a
+  buffer that drives registers.
+* Bank, the middle level's nine SLVT buffers in LVT: the tree fell from 0.968 to 0.944 mW, under its target, and the
+  mean rose from 152.2 to 160.5 ps, still under 165 ps.
+* Bank skew, three tries at 27 to 36 ps at the placed estimate: the builder with timing (35.7 ps), without timing
+  (26.9 ps, with the mean at 171 ps), and a clock tree repair round at a 10 ps limit (36.6 ps). The leaves differ in
+  load from a few registers to 64. None reached 1.2's 11.9 ps, so the item stays in signoff/pending and hold is
+  repaired to the targets instead.
+* Top, a repeater halfway down the middle channel: the bank pins came 15 to 20 ps later than with the root driving
+  the channel's 114 um alone, so the trunk has none.
+* Top, every tap raised to the latest tap's registers: on one routed top the registers came 21 to 33 ps after the
+  banks' and paths into the far banks missed setup by 14.7 ps. The alignment now aims 15 ps ahead of the banks' mean
+  and does not raise taps to each other.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - bank setup at SS, hold at FF (func and shift)
+     - +23.1 ps, +11.1 ps
+     - +30.3 ps, +15.5 ps
+   * - top setup at SS, hold at FF, hold in shift
+     - +29.2 ps, +7.3 ps, +6.8 ps
+     - +34.2 ps, +10.0 ps, +10.0 ps
+   * - flat setup at SS, hold at FF, hold in shift
+     - +18.5 ps, +4.9 ps, +4.5 ps
+     - +27.2 ps, +10.0 ps, +10.0 ps
+
+Two findings shaped these. Sign-off read about 20 ps less setup than the router's extraction on the top's spine
+crossings into the far banks, mostly in the vias of their long wires, so the top's ECO and power stages judge their
+swaps on the layout as sign-off extracts it (flow/common/extract.tcl). And sign-off's port reference register in the
+bank lay a few ps from the flow's, so input hold read +8.7 ps at sign-off where the flow read +12.3 ps; the bank's
+layout now times input hold 8 ps before the mean.
+
+What was not run
+----------------
+
+* The trees' power was not measured at SS or FF, only at TT, where the targets are.
+* Shift-mode and hold-side OCV were not measured.
+* The top's IR drop rose from 1.51% to 1.90% of its 2% share; its location was not traced.
