@@ -521,8 +521,9 @@ Each tree was judged at the clock tree stage on the placed database before routi
 
 * Bank, the tree builder with LVT levels throughout and leaves of up to 64 registers: 181 ps at the placed estimate.
   The four LVT stages are the limit, which the derivation's table shows.
-* Bank, SLVT above the leaves, LVT leaves, gates at the centre of their registers: 158 ps, 1.39 mW of clock power at
-  the placed estimate against 1.74 mW for the 1.2 tree. This is the tree built.
+* Bank, SLVT above the leaves, LVT leaves, gates at the centre of their registers: 158 to 163 ps, and 1.39 to 1.41 mW
+  in OpenSTA's clock group at TT with sign-off's activity, at the placed estimate, against 1.74 mW for the 1.2 tree.
+  This is the tree built.
 * Bank, gates driving their registers directly as leaves of the tree: 157 ps, but 260 to 330 ps of slew at the
   registers of the 59- and 63-register entry gates. Dropped.
 * Bank, a gate drives past its tree's single first buffer: 159 ps and 66 buffers fewer, but on the routed bank a gate
@@ -534,8 +535,9 @@ Each tree was judged at the clock tree stage on the placed database before routi
   (26.9 ps, with the mean at 171 ps), and a clock tree repair round at a 10 ps limit (36.6 ps). The leaves differ in
   load from a few registers to 64. None reached 1.2's 11.9 ps, so the item stays in signoff/pending and hold is
   repaired to the targets instead.
-* Top, a repeater halfway down the middle channel: the bank pins came 15 to 20 ps later than with the root driving
-  the channel's 114 um alone, so the trunk has none.
+* Top, a repeater halfway down the middle channel and a register root below each tap: the bank pins came at 167 ps
+  at the placed estimate, against 146 to 150 ps with neither, so the trunk has no repeater and the register trees
+  hang on the taps.
 * Top, every tap raised to the latest tap's registers: on one routed top the registers came 21 to 33 ps after the
   banks' and paths into the far banks missed setup by 14.7 ps. The alignment now aims 15 ps ahead of the banks' mean
   and does not raise taps to each other.
