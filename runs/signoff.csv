@@ -3,39 +3,41 @@ lsq_bank,bench_drains_per_kcycle,1000
 lsq_bank,bench_forward_latency_cycles,7
 lsq_bank,bench_forwards_per_kcycle,1000
 lsq_bank,bench_load_searches_per_kcycle,2000
+lsq_bank,bench_single_drains_per_kcycle,62
 lsq_bank,bench_snoops_per_kcycle,1000
 lsq_bank,bench_store_searches_per_kcycle,1000
-lsq_bank,cell_area_um2,4875.58
+lsq_bank,cell_area_um2,4827.85
 lsq_bank,core_area_um2,8828.48
 lsq_bank,die_area_um2,9239.05
 lsq_bank,excepted_endpoints,0
 lsq_bank,exceptions,1
-lsq_bank,hold_slack_ns,0.01105
+lsq_bank,hold_slack_ns,0.01554
 lsq_bank,period_ns,0.869
-lsq_bank,power_mw,14.4329
-lsq_bank,setup_slack_ns,0.023081
+lsq_bank,power_mw,14.0109
+lsq_bank,setup_slack_ns,0.030306
 lsq_bank,synth_cells,26959
 lsq_bank,timed_endpoints,27911
-lsq_bank,wire_length_um,236075
+lsq_bank,wire_length_um,222245
 lsq_top,bench_drains_per_kcycle,1000
 lsq_top,bench_forward_latency_cycles,7
 lsq_top,bench_forwards_per_kcycle,1000
 lsq_top,bench_load_searches_per_kcycle,2000
+lsq_top,bench_single_drains_per_kcycle,62
 lsq_top,bench_snoops_per_kcycle,1000
 lsq_top,bench_store_searches_per_kcycle,1000
-lsq_top,cell_area_um2,4614.91
+lsq_top,cell_area_um2,4506.12
 lsq_top,core_area_um2,95963.8
 lsq_top,die_area_um2,100893
-lsq_top,excepted_endpoints,32
+lsq_top,excepted_endpoints,42
 lsq_top,exceptions,7
-lsq_top,hold_slack_ns,0.006804
+lsq_top,hold_slack_ns,0.010005
 lsq_top,max_delays_ns,0.869
 lsq_top,period_ns,0.869
-lsq_top,power_mw,132.278
-lsq_top,setup_slack_ns,0.02918
-lsq_top,synth_cells,18236
-lsq_top,timed_endpoints,32088
-lsq_top,wire_length_um,766043
+lsq_top,power_mw,127.578
+lsq_top,setup_slack_ns,0.034181
+lsq_top,synth_cells,18229
+lsq_top,timed_endpoints,32108
+lsq_top,wire_length_um,771616
 lsq_top_eco1,bench_drains_per_kcycle,1000
 lsq_top_eco1,bench_forward_latency_cycles,7
 lsq_top_eco1,bench_forwards_per_kcycle,1000
