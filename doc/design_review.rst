@@ -381,9 +381,10 @@ state column gives the run that covers each (runs/eco1.rst).
      - serious
      - A power-up order in the interface: ``core_rst_n`` low until the ring's cleared word has crossed, at most 80
        core cycles after ``ring_rst_n`` rises. The benches and the reset-from-unknown check follow it.
-     - ``make reset-x-lsq_top_eco1``; the patched bench's power-up in every run
-     - closed: 2,495 checks known in the power-up order in the release 1.2 run; fails in the 1.1 order
-       (``make reset-x-lsq_top_eco1-unordered-fails``, in CI)
+     - ``make reset-x-lsq_top``, and ``make reset-x-lsq_top-unordered-fails`` in the 1.1 order; the bench's power-up
+       in every run
+     - closed: 2,495 checks known in the power-up order in the release 1.2 and 1.3 runs; fails in the 1.1 order, in
+       CI
    * - E2
      - The crossing stops during a core reset in 1.1. A CTRL write of 0x08 during a 200-cycle core reset reaches the
        core side 25 to 35 cycles after the readies rise, so stores presented at once drain two or more at a time, and
@@ -418,3 +419,77 @@ state column gives the run that covers each (runs/eco1.rst).
        holds issue at most one cycle longer. The hold term joins the issue logic at an input with 143 ps of slack.
      - the ECO's own timing and sign-off's slack check on the ECO'd top; the patched bench's single drain runs
      - closed: sign-off's setup +29.2 ps on the ECO'd top, the 1.1 top's own; drain issue registers +48.0 ps at SS
+
+Release 1.3 findings
+--------------------
+
+Release 1.3 (Inshore-LSQ plan, Clock tree, Power and Release 1.3: the fold) was read before its trees were built, by a
+reader who had the requirements, the plan's release 1.3 section and the 1.2 records, with the clock tree and pin
+scripts, the bank's constraints and the lock, and who worked cases through them. The state column gives the run that
+covers each, the release 1.3 run (runs/release.rst) unless it names another. The reading did not reach IR drop at
+the trunk's buffers, hold at FF of paths between taps beyond the alignment check, or mutants under the locked bench,
+which the release run's ir, slack and mutants checks cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - P1
+     - The fold changes four RTL files that the lock held in their 1.1 form, so its first landing would fail the lock
+       check at both levels, and so would any later RTL change for power.
+     - serious
+     - The lock drops rtl/ and the ECO level's limits and holds the 1.2 testbench as tb/. Release 1.2 is rebuilt from
+       a clean clone of its release commit 12405fc, outside the project's folder.
+     - ``signoff run --only lock,bench`` on the folded sources at both levels; the lock and bench checks of every
+       whole run
+     - closed: lock 3 of 3 at both levels, bench 15 of 15 at the bank and 16 of 16 at the top
+   * - P2
+     - Both levels placed their pins again after global placement, so the fold's netlist (18,217 cells against
+       18,236) and any new placement would move the West, East and bank signal pins, and with the ECO level gone
+       nothing held them.
+     - serious
+     - Every signal pin is read as fixed from a committed footprint file, written from the 1.2 release layouts, in the
+       floorplan and again after the first global placement. A check compares each level's LEF pins, outline and
+       macro places with 1.2's.
+     - ``make footprint-lsq_bank footprint-lsq_top`` in ``make signoff``, ``make handoff`` and CI;
+       ``make footprint-fails`` on a bank LEF with one pin moved
+     - closed: both pass on the 1.2 and the 1.3 layouts (681 and 918 pins, all FIXED); fails on a pin moved one
+       track
+   * - P3
+     - The insertion targets were on two scales: the bank's against its mean without derate (187.1 ps), the top's
+       against sign-off's derated mean (406.5 ps). With the bank at 140 ps without derate, the top's 320 ps left
+       165 ps to the bank pins, against 209 ps in 1.2 over the same 120 + 108 + 54 um.
+     - serious
+     - Both targets in sign-off's derated terms, the bank at most 150 ps and the top at most 330 ps, with stages and
+       buffer sizes derived before the first run. The derivation then moved the split to 165 ps in a bank and 165 ps
+       to the bank pins, keeping 330 ps in all.
+     - the derivation (Inshore-LSQ plan, Clock tree); ``make clock-insertion-lsq_bank clock-insertion-lsq_top`` with
+       the targets, in ``make signoff``
+     - closed: bank 160.5 ps, top 312.8 ps, bank pins within 6.4 ps at SS
+   * - P4
+     - A swap or downsizing stage judged at each level alone can spend the flat margin, +5.7 ps in 1.2 on a bank's
+       last chain flop to ``scan_out[47]``: the bank timed that output against 560 ps outside, while the top allows
+       435 ps.
+     - serious
+     - The bank's output budgets follow from the top's port budgets and the wire to the port (``scan_out`` 621 ps:
+       the top's 435 ps, 176 ps of wire and buffers, 10 ps between bank pins). The power stage leaves clock cells and
+       the paths to a bank's outputs alone, and flat timing is its acceptance test.
+     - ``make flat-timing`` after the power stage, in ``make signoff``
+     - closed: flat +27.2 ps setup at SS, +10.0 ps hold at FF in both modes (1.1: +18.5, +4.9, +4.5)
+   * - P5
+     - The 5% power target had no derivation. The register files take about 63 of 132.28 mW and stay, and at TT the
+       SLVT cells leak under 1 mW in all, so 6.6 mW would have had to come from a clock network whose share no record
+       gave. The integration notes also called the eight banks' 115.5 mW the register files' power.
+     - serious
+     - A split of 1.2's power by group first (runs/recovery.rst), then targets tied to it: each level's clock tree 25%
+       below 1.2's (a bank at most 0.961 mW, the top at most 2.955 mW) and the block at most 128.73 mW. The
+       integration notes give the register files' 62.77 mW.
+     - ``make power-groups-lsq_bank power-groups-lsq_top`` with the targets, in ``make signoff``; the top's
+       ``power_mw`` goal
+     - closed: trees 0.944 mW a bank and 2.645 mW at the top, block 127.58 mW
