@@ -512,9 +512,10 @@ Stage delays come from the kit's SS tables at a 30 ps input slew. They set the c
      - 
 
 An LVT buffer stage costs about 35 ps at these loads and an SLVT stage about 28 ps, so a 150 ps budget holds the pin's
-driver and four stages only if most of them are SLVT. The leaves are the one level with many cells (about 180 in a
+driver and four stages only if most of them are SLVT. The leaves are the one level with many cells (about 170 in a
 bank), and they switch on every edge, so they stay LVT, where their internal power is about 30% lower. The levels above
-them and the clock gates are SLVT. SLVT clock cells add about 1% of each level's cells to its SLVT share.
+them and the clock gates are SLVT, except a bank's middle level (below). SLVT clock cells add about 1% of each level's
+cells to its SLVT share.
 
 **Bank.** A bank has 5,404 register clock pins (36 of them on spare flops) and 75 clock gates. The 56 queue-entry gates
 hold 59 or 63 registers each, 13 gates on input and stage registers hold 10 to 126, and 6 gates each clock one
@@ -523,14 +524,17 @@ register-file clock pin. 1,252 registers are ungated. The tree is built so:
 * The root, an SLVT ``BUFx24``, stands at the clock pin on the spine-facing edge.
 * Every gate becomes an SLVT ``ICGx2`` and is placed at the centre of the registers that it gates, so that the tree below
   it starts where they are. The RTL's ``ICGx1`` RVT takes 86 ps into 10 fF, which alone would be 60% of a stage budget.
-  Once the tree is built, a gate whose tree begins with a single buffer drives that buffer's leaves itself, as an SLVT
-  ``ICGx4`` where there is more than one, which takes a stage and its power off most gated registers.
+  Once the tree is built, a gate whose tree begins with a single buffer above its leaves drives those leaves itself,
+  as an SLVT ``ICGx4`` where there is more than one, which takes a stage and its power off most gated registers. A
+  single buffer that drives registers is the gate's only leaf and stays: a first layout in which such gates drove
+  their 32 to 59 registers directly gave those registers clock edges of up to 94 ps at TT, over the 60 ps limit.
 * A leaf drives at most 64 clock pins within 60 um: 64 pins are 29 fF and the wire about 15 fF, which an LVT
   ``BUFx16f`` drives in about 40 ps with a 40 ps slew at SS. 64 is the most that the tree builder puts in one cluster.
-  Each gate's registers form their own clusters, so an entry gate takes one leaf and the larger gates two or three; with
-  the ungated registers this gives about 180 leaves.
+  Each gate's registers form their own clusters. The builder splits most entry gates' registers into two or three
+  leaves, and with the ungated registers a bank has about 170 leaves.
 * Above the leaves and gates (about 255 loads) the builder adds one or two SLVT levels of about 15 loads each, under a
-  70 ps slew aim and 25 ps of skew.
+  70 ps slew aim and 25 ps of skew. The middle level's nine buffers then become LVT. On the first 1.3 bank they took a
+  fifth of the tree's internal power, and the mean arrival had room for their slower stage under its budget.
 
 A gated register then sees the driver (15 ps), the root (33 ps), one upper level (32 ps), the gate (36 ps) and its leaf
 (40 ps), about 156 ps without derate, or 164 ps derated. That is out of the 150 ps budget by about one SLVT buffer's
@@ -567,14 +571,16 @@ about 7 ps of wire delay, against about 27 ps for one more stage. The four stage
 about 150 ps from the pin to every bank pin, the same at all eight because the split has equal wire and the same cells
 at each level.
 
-Each tap drives its two bank pins and the root of its own register tree, built like the bank's (SLVT levels, LVT
-leaves of up to 64 registers). 256 of the top's 311 clock gates hold three registers each; those become LVT ``ICGx2``
-and drive their registers themselves, since a buffer there would add a stage and its power to every one of them. The
-other 55 gates are SLVT ``ICGx2`` with a tree below. The bank pins come off their taps while these trees are built, so
-that the builder neither buffers them nor counts them among the registers.
+Each tap drives its two bank pins and the root of its own register tree, built like the bank's (SLVT levels, LVT leaves
+of up to 64 registers). 256 of the top's 311 clock gates hold three registers each; those become LVT ``ICGx2`` and drive
+their registers themselves, since a buffer there would add a stage and its power to every one of them. The other 55
+gates are SLVT ``ICGx2`` with a tree below, and a gate whose tree begins with a single buffer above its leaves drives
+past it as a bank's gates do (41 of the 55 in the release 1.3 layout). The bank pins come off their taps while these
+trees are built, so that the builder neither buffers them nor counts them among the registers.
 
-Targets, without derate at SS: a bank pin at about 150 ps, the banks' registers at about 150 + 153 = 303 ps, and the top's
-registers aligned with them, about 320 ps after derate against the 330 ps budget.
+Targets, without derate at SS: a bank pin at about 150 ps, the banks' registers at about 150 + 153 = 303 ps, and the
+top's registers aligned with them, about 320 ps after derate against the 330 ps budget. The release 1.3 layout reads the
+bank pins at 160.3 to 166.7 ps and the top's registers at a mean of 312.8 ps (sign-off's midpoints at SS).
 
 The alignment works tap by tap, one delay cell at a time, to a tolerance of 12 ps. A tap whose banks' registers come
 later than its own gets a delay cell in front of its register trees. The aim lies 15 ps ahead of the banks' mean,
@@ -603,6 +609,68 @@ supply pins. The top adds M7 straps down to the bank pins and an M8 and M9 mesh,
 rail, with feed points along the straps under each pad. The 3% static drop is shared, 1% in a bank and 2% in the top,
 because the drops of the two levels add. Each SRAM counts 1.5 mW, and the three macros of a bank stand in one bump cell,
 so that corner is checked by itself.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Release 1.3 takes its power targets from a split of release 1.2's sign-off power at TT by group (runs/recovery.rst).
+Of the block's 132.28 mW the 24 register files take 62.77 mW, and nothing in the layout changes them. Standard-cell
+leakage is 0.67 mW in all, so a threshold swap saves little leakage. The clock trees take 14.19 mW (1.2814 mW in a
+bank, 3.9411 mW at the top), and the flops' own clock pins 22.66 mW, which only gating or fewer flops would reduce.
+The saving is therefore planned on the trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, TT
+     - Release 1.2
+     - Release 1.3 target
+     - From
+   * - clock tree of a bank
+     - 1.2814 mW
+     - at most 0.961 mW
+     - 25% below 1.2
+   * - clock tree of the top
+     - 3.9411 mW
+     - at most 2.955 mW
+     - 25% below 1.2
+   * - whole block, sign-off's ``power_mw``
+     - 132.28 mW
+     - at most 128.73 mW
+     - 1.2 less a quarter of the trees of the top and the eight banks, 0.25 x 14.192 = 3.548 mW
+
+The block's target makes sure that the rest of the layout gives none of the trees' saving back. The bench's activity
+and the power check's settings are those of 1.2, so the figures compare. ``make signoff`` splits each level's sign-off
+power again and fails on a missed tree or block target, and the top's sign-off configuration holds ``power_mw`` to
+128.73 mW as a goal.
+
+After the ECO stage each level has a power stage, ``7_power``, on its routed database. It swaps cells to the next higher
+threshold voltage, first SLVT to LVT and then LVT to RVT, and only to a twin cell with the same outline and pins, so
+that no net is routed again. It does not downsize, because among the cells that the design may use the kit has no
+smaller drive of the same outline and pins. Fill is placed again at the end, because the fill beside a swapped cell was
+chosen for its old implant. The stage times the layout on sign-off's own extraction of the ECO's database. The router's
+extraction counts no via resistance, and on a first run of the stage it read a path into ``u_bank0`` 14 ps better than
+sign-off did.
+
+The stage leaves these cells alone:
+
+* every cell with a pin on a clock: tree buffers, clock gates, delay cells and the registers themselves;
+* spares and every cell marked dont_touch;
+* the paths to a bank's outputs: in the bank the fan-in of every output port back to its registers, and at the top
+  the cells from each bank's output pins to the next register or port.
+
+The last group is kept because a swap there would spend the flat margin, which neither level's own timing sees in
+full. In release 1.2 the worst flat path was such a path, a bank's last chain flop to ``scan_out[47]``.
+
+The candidates are tried one at a time, the cell with the most slack around it first. A swap stays if the worst setup
+slack at SS at the outputs of the cell, of the cells it drives and of the drivers of its inputs is still at least the
+level's margin: 30 ps in a bank, above release 1.1's +23.1 ps, and 50 ps at the top. The flat run reads a path from the
+top into a bank up to 27 ps worse than the top's own timing on the bank's view, and a trial at 30 ps at the top let flat
+setup fall to +6.9 ps (runs/power_recovery.rst). After each step, a path that has fallen under the margin gets its
+swapped cells back, or failing those the swapped cells one or two nets away, and the same is done while hold at FF is
+below its figure before the stage. The stage fails if setup ends under the lower of the margin and its starting figure,
+if a path that had the margin ends under it, or if hold ends under its starting figure (at the top in the shift mode as
+well). Flat timing of the released layouts in ``make signoff`` is its acceptance test.
 
 Test
 ----
