@@ -348,3 +348,33 @@ The record of each run is the file named in the first column.
      - none
      - 0 judged
      - 9,239 and 100,893 (die)
+   * - recovery.rst (baseline of release 1.3)
+     - 1e13c61 scripts on the 1.2 runs of 12405fc
+     - lsq_bank, lsq_top_eco1
+     - power by group, insertion and clock OCV on the release 1.2 sign-off runs
+     - bank +23.1, ECO'd top +29.2 (sign-off, 1.2)
+     - 0
+     - bank +11.1, ECO'd top +6.4 (shift FF)
+     -
+     -
+     - clock trees 1.281 and 3.941 mW, block 132.28 mW; insertion 203.0 and 406.8 ps at SS
+   * - power_recovery.rst
+     - c39ae0a on copies of the 1.2 ECO databases
+     - lsq_bank, lsq_top
+     - power stage after the ECO; sign-off --only slack, electrical and sdc on the bank
+     - bank +18.4 (621 ps ``scan_out`` budget), 1.1 top +29.2, in sign-off's timer; flat +18.5
+     - 0
+     - bank +11.1, 1.1 top +6.8 (shift FF), flat +4.5
+     - no wire changed
+     - not run
+     - block 132.28 to 131.51 mW at TT
+   * - release.rst (release 1.3)
+     - see release.rst
+     - lsq_bank, lsq_top
+     - make signoff on a clean clone, whole sign-off of both levels, project checks
+     - bank +30.3, top +34.2, flat +27.2
+     - 0
+     - bank +15.5, top +10.0, flat +10.0 (FF, both modes)
+     - none
+     - 0 judged
+     - 9,239 and 100,893 (die); 127.58 mW at TT
