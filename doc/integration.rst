@@ -5,10 +5,9 @@ Inshore-LSQ is a hard block, ``lsq_top``, placed once per core: eight hardened `
 of four, with the top's logic in a 44 um spine between them (Inshore-LSQ plan, Floorplan). The chip sees one
 rectangle of 422.712 x 238.680 um with its signal pins on all four edges and its supply on M9. The rules at the ports
 are in the interface specification (doc/interface.rst). This page gives what is needed to place, clock, power, test
-and time the block. It describes release 1.2, the 1.1 bank with the 1.1 top after ECO 1. The ECO changed no cell,
-pin, clock net or layer from M7 up, so the outline, pins, clock latencies, power and IR figures below are the 1.1
-release run's (runs/release.rst, commit ace5b9a), which the release 1.2 run repeats (commit 12405fc) unless another run
-is named. The ECO'd top's timing, scan and spare figures are given where they differ.
+and time the block. It describes release 1.3, in which both levels are laid out again from sources that hold ECO 1,
+with new clock trees and a power recovery stage, inside the outline and pins of release 1.2. The figures below are
+those of the release 1.3 run (runs/release.rst) unless another run is named.
 
 Outline and pins
 ----------------
@@ -90,9 +89,9 @@ size, and the banks and their register files where 1.2 has them, so that 1.3 dro
 The flow fixes each signal pin from a footprint file written from the 1.2 release layouts. ``make
 footprint-lsq_bank`` and ``make footprint-lsq_top`` compare each level's LEF (the bank's abstract, the top's hand-off
 LEF) and final DEF with that file. They fail on a pin that is missing, added, moved, resized or on another layer, on a
-changed outline, and on a macro moved or turned. Run on the 1.2 layouts themselves (the release 1.2 build, commit
-12405fc), the check passes at both levels, with 681 pins and 3 register files in the bank and 918 pins and 8 banks at
-the top.
+changed outline, and on a macro moved or turned. The check passes at both levels on the 1.2 layouts themselves (the
+release 1.2 build, commit 12405fc) and on the release 1.3 layouts, with 681 pins and 3 register files in the bank and
+918 pins and 8 banks at the top.
 
 Clocks
 ------
@@ -103,45 +102,81 @@ x = 211.344 um. Inside, ``core_clk`` runs to the spine's centre and along it to 
 shift, ``test_mode`` switches the ring node to ``core_clk``.
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip's tree must deliver the
-pin early by the block's insertion delay. We give the insertion as the sign-off's mean arrival, and the views carry it
-as their clock tree paths.
+pin early by the block's insertion delay. We give the insertion as sign-off's mean arrival: the midpoint of each
+register's early and late derated arrival, averaged over the registers. Release 1.3 builds both trees again to a
+budget of 330 ps at SS (Inshore-LSQ plan, Clock tree), so the insertion is about 94 ps shorter than in 1.2.
 
-.. list-table:: Insertion delay from the clock pin (ps)
+.. list-table:: Insertion delay from the clock pin, ps (``make clock-insertion-lsq_top clock-insertion-lsq_bank``)
    :header-rows: 1
 
-   * - Clock
-     - Corner
+   * - Clock, corner
      - Mean register arrival (sign-off)
-     - Register spread (clock report)
-     - View's clock tree path, latest
-   * - ``core_clk``
-     - SS
-     - 406.5
-     - 399 to 427
-     - 414.8
-   * - ``core_clk``
-     - FF
-     - 242.5
-     - 233 to 255
-     - 255.9
-   * - ``ring_clk``
-     - SS
-     - 95.2
+     - Registers, earliest to latest
+     - Release 1.2 mean
+   * - ``core_clk``, SS
+     - 312.8
+     - 287.8 to 346.0
+     - 406.8
+   * - ``core_clk``, FF
+     - 215.1
+     - 196.5 to 236.6
+     - 242.7
+   * - ``ring_clk``, SS
+     - 103.3
      -
      - 95.2
-   * - ``ring_clk``
-     - FF
+   * - ``ring_clk``, FF
+     - 63.6
+     -
      - 62.6
-     -
-     - 64.2
+   * - a bank's ``core_clk``, from its own pin, SS
+     - 160.5
+     - 138.8 to 184.5
+     - 203.0
+   * - a bank's ``core_clk``, from its own pin, FF
+     - 105.1
+     - 87.1 to 122.6
+     - 116.7
 
-The mean register arrivals are the release run's sign-off figures, the register spread is from
-``build/lsq_top/reports/6_eco_clock.rpt`` of the same layout, and the views' paths are those of the hand-off's
-``lsq_top_slow.lib`` and ``lsq_top_fast.lib`` at zero slew. Use 407 ps at SS and 243 ps at FF as the latency of
-``core_clk`` at the pin, and 95 ps and 63 ps for ``ring_clk``. The banks' clock pins are reached 209 to 246 ps after
-the block's pin at SS, and each bank adds 189 ps of its own to the mean of its registers (the view's ``.clock``
-file). The views carry the clock insertion inside their port arcs, which the view check holds to sign-off
-(runs/handoff.rst).
+Use 313 ps at SS and 215 ps at FF as the latency of ``core_clk`` at the pin, and 103 ps and 64 ps for ``ring_clk``.
+The figures are those of the release 1.3 run's sign-off (``clock_arrival_*``), and the spreads come from the insertion
+check on the same layouts and parasitics. The views carry the clock insertion inside their port arcs, which the view
+check holds to sign-off (runs/handoff.rst).
+
+The top's tree reaches the eight bank clock pins within 6.4 ps of each other at SS, each four cells from the pin, and
+each bank adds its own 160.5 ps to the mean of its registers.
+
+.. list-table:: Bank clock pins, ps from the block's pin (midpoint of early and late, and offset from the eight pins'
+   mean)
+   :header-rows: 1
+
+   * - Pin
+     - SS
+     - FF
+   * - ``u_bank0/core_clk``
+     - 161.4, -0.8
+     - 116.9, -0.6
+   * - ``u_bank1/core_clk``
+     - 161.5, -0.7
+     - 117.0, -0.5
+   * - ``u_bank2/core_clk``
+     - 166.7, +4.5
+     - 121.2, +3.7
+   * - ``u_bank3/core_clk``
+     - 160.3, -1.9
+     - 115.9, -1.6
+   * - ``u_bank4/core_clk``
+     - 161.5, -0.8
+     - 117.0, -0.5
+   * - ``u_bank5/core_clk``
+     - 161.6, -0.6
+     - 117.1, -0.4
+   * - ``u_bank6/core_clk``
+     - 164.3, +2.0
+     - 119.0, +1.4
+   * - ``u_bank7/core_clk``
+     - 160.4, -1.8
+     - 116.0, -1.5
 
 Setup uncertainty is 26 ps on ``core_clk`` and 150 ps on ``ring_clk``, hold uncertainty 8 ps on both. The block's
 timing was signed off with a BUFx4 driving each input, clocks included, and 10 fF on each output.
@@ -224,9 +259,47 @@ sign-off configuration: 45 VDD and 32 VSS pads over the die. A chip bump map wit
 analysis.
 
 The specification allows 3% of static drop per rail, shared as 1% in each bank and 2% in the top, because the drops of
-the two levels add. The bank read 0.73% of its 1% and the top 1.51% (10.5 mV) of its 2% in the release run, so the
-block as a whole stays under 2.3%. Both rest on 1.5 mW for each register file and are estimates. The top's sign-off
-power is 132.3 mW over the bench's sustained workload, 115.5 mW of it in the 24 register files.
+the two levels add. The bank read 0.64% of its 1% and the top 1.90% (13.3 mV) of its 2% in the release 1.3 run, so the
+block as a whole stays under 2.6%. The top's worst drop lies at the buffers of tap 1's register tree, near the middle of
+the spine (1.51% in 1.2, at the western end). Both figures rest on 1.5 mW for each register file and are estimates.
+
+The top's sign-off power at TT over the bench's sustained workload is 127.6 mW, against 132.3 mW in 1.2, and most of the
+saving is in the clock trees (3.99 of 4.71 mW). The eight banks take 112.1 mW of it and the 24 register files 62.7 mW,
+or 7.84 mW a bank. Of each bank's 7.84 mW, 4.50 mW is the specification's assumed 1.5 mW per macro, so the register
+files' figure is an estimate. The integration notes of release 1.2 gave the eight banks' whole 115.5 mW as the register
+files' power, which in 1.2 was 62.77 mW (runs/recovery.rst).
+
+.. list-table:: Power at TT, mW (``make power-groups-lsq_bank power-groups-lsq_top`` on the release 1.3 run)
+   :header-rows: 1
+
+   * - Group
+     - A bank
+     - The top's own cells
+     - Whole block
+     - Whole block, 1.2
+   * - register files
+     - 7.839
+     -
+     - 62.714
+     - 62.767
+   * - clock trees
+     - 0.944
+     - 2.645
+     - 10.200
+     - 14.192
+   * - everything else
+     - 5.227
+     - 12.834
+     - 54.663
+     - 55.324
+   * - total
+     - 14.011
+     - 15.479
+     - 127.578
+     - 132.283
+
+The whole block's figures hold the 0.012 mW that the top's tree puts into the bank pins, which neither level's column
+shows.
 
 M6 tracks for the L1 buses
 --------------------------
@@ -258,13 +331,17 @@ crosses a channel must pass those pads on the M6 tracks between them.
 Scan
 ----
 
-Scan is full and mux-D, with 68 chains in all. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's four chains (1,184
-to 1,185 flops each), and bits ``4+8b`` to ``11+8b`` carry the eight chains of bank b (eight chains of about 670 flops,
-runs/bank_first_placement.rst). In shift, hold ``scan_en`` and ``test_mode`` at 1 and clock ``core_clk`` at up to
-100 MHz. ``test_mode`` gives the ring node ``core_clk``, so its flops shift too, and no chain ends on a ``ring_clk``
-register. ``ring_clk`` may stop during shift. The scan flops have only an inverted output, so a chain may invert
-from ``scan_in`` to ``scan_out``. The scan shift check (``make scan-shift-lsq_top``) lists the length and the inversion
-of every chain, which test generation needs. In functional mode hold ``scan_en`` and ``test_mode`` at 0.
+Scan is full and mux-D, with 68 chains in all. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's four chains (1,185
+to 1,186 flops each), and bits ``4+8b`` to ``11+8b`` carry the eight chains of bank b (671 flops each). In shift, hold
+``scan_en`` and ``test_mode`` at 1 and clock ``core_clk`` at up to 100 MHz. ``test_mode`` gives the ring node
+``core_clk``, so its flops shift too, and no chain ends on a ``ring_clk`` register. ``ring_clk`` may stop during shift.
+The scan flops have only an inverted output, so a chain may invert from ``scan_in`` to ``scan_out``. The scan shift
+check (``make scan-shift-lsq_top``) lists the length and the inversion of every chain, which test generation needs. In
+functional mode hold ``scan_en`` and ``test_mode`` at 0.
+
+The chain order of release 1.3 is new at both levels. The chains are stitched again on the new placement and once more
+by clock leaf after the new trees, so the flops of each chain and their order differ from 1.2's, and its inversion
+may too. Test patterns made for 1.2 do not apply. The ports and the number of chains are those of 1.2.
 
 ``scan_en`` may switch between shift and capture within one shift cycle. The shift mode times it with the tester's
 2 ns at the pin, against the mean clock arrival, like every other test input: the paths from ``scan_en`` to every
@@ -282,7 +359,7 @@ The block carries spare gates and flops for a functional fix that changes metal 
 Spare cells). Each bank copy has nine clusters of 34 cells, and the top has one cluster of 66 cells beside each of
 its five units. The tables give each cluster's centre, the median of its cells' centres, in the level's own
 coordinates, and the extent of its cells' origins. A bank's lower-row copies are mirrored (MX), so their clusters
-lie mirrored too. The figures come from ``make spares-lsq_bank`` and ``make spares-lsq_top`` on the release 1.1
+lie mirrored too. The figures come from ``make spares-lsq_bank`` and ``make spares-lsq_top`` on the release 1.3
 layouts.
 
 .. list-table:: Bank clusters (each holds 4 sdff, 2 each of nand2, nor2, and2, or2, xor2, aoi21, aoi22, oai21,
@@ -294,41 +371,41 @@ layouts.
      - Centre y (um)
      - Extent (um)
    * - c0
-     - 15.50
+     - 15.34
      - 16.88
      - 4.5 x 1.6
    * - c1
-     - 44.17
+     - 43.93
      - 16.88
-     - 4.3 x 2.2
+     - 4.3 x 1.4
    * - c2
-     - 72.47
+     - 72.52
      - 16.88
-     - 4.9 x 1.6
+     - 4.5 x 1.6
    * - c3
-     - 15.50
+     - 15.39
      - 48.20
-     - 4.6 x 1.9
+     - 4.8 x 1.9
    * - c4
-     - 44.01
+     - 43.93
      - 48.20
-     - 4.1 x 1.4
+     - 4.0 x 1.1
    * - c5
-     - 72.68
-     - 48.20
-     - 4.2 x 2.2
+     - 72.55
+     - 48.47
+     - 4.2 x 1.6
    * - c6
-     - 15.61
+     - 15.53
      - 79.52
      - 4.3 x 1.6
    * - c7
-     - 43.90
+     - 44.01
      - 79.52
-     - 4.8 x 1.9
+     - 4.5 x 1.6
    * - c8
-     - 72.47
-     - 79.78
-     - 4.7 x 1.4
+     - 72.63
+     - 79.52
+     - 4.5 x 1.6
 
 .. list-table:: Top clusters (each holds 6 sdff, 4 each of nand2, nor2, and2, or2, xor2, aoi21, aoi22, oai21,
    oai22, ao22, inv2, inv4, buf2 and buf4, and 4 tielo)
@@ -342,33 +419,33 @@ layouts.
      - Flop clock
    * - steer
      - ``u_steer``
-     - 30.67
+     - 30.81
      - 112.45
      - 4.5 x 2.7
      - ``core_clk``
    * - return
      - ``u_return``
-     - 118.12
-     - 111.11
-     - 5.3 x 3.5
+     - 109.35
+     - 110.56
+     - 5.5 x 3.0
      - ``core_clk``
    * - fence_tracker
      - ``u_fence_tracker``
-     - 139.64
-     - 126.22
-     - 5.3 x 3.5
+     - 126.95
+     - 126.50
+     - 5.5 x 3.5
      - ``core_clk``
    * - ring_node
      - ``u_ring_node``
-     - 210.41
-     - 105.17
-     - 4.4 x 2.7
+     - 210.01
+     - 105.44
+     - 4.9 x 3.2
      - ``ring_clk`` (ring node clock mux)
    * - drain_seq
      - ``u_drain_seq``
-     - 271.75
-     - 112.72
-     - 5.2 x 3.2
+     - 264.55
+     - 112.45
+     - 5.8 x 3.5
      - ``core_clk``
 
 An ECO that uses spares works on the final database of its level. It picks spares of the nearest cluster, clears
@@ -385,38 +462,21 @@ After such an ECO, the level's equivalence, timing and layout checks run again o
 ``make spares-lsq_bank`` or ``make spares-lsq_top`` will report the used spares as connected. Those must then be
 taken out of the level's spare settings, so that the check describes what is left.
 
-ECO 1 (release 1.2) used 22 of the top's spares: 13 of the ring node's cluster and 9 of the drain sequencer's
-(doc/plan.rst, ECO 1, lists each). It joined its four used flops to the scan chains, which a fix can do with
-metal alone by cutting a link between two neighbours on the same clock. 308 spares are left at the top, and every
-bank cluster is untouched. ``flow/eco1/settings.tcl`` lists the used ones, and ``make spares-lsq_top_eco1`` checks
-the rest.
-
-.. list-table:: Top spares left after ECO 1
-   :header-rows: 1
-
-   * - Cluster
-     - Left
-   * - ring_node
-     - 4 sdff, 3 nand2, 4 nor2, 2 and2, 3 or2, 4 xor2, 4 aoi21, 3 aoi22, 3 oai21, 4 oai22, 2 ao22, 2 inv2, 3 inv4,
-       4 buf2, 4 buf4, 4 tielo (53 cells)
-   * - drain_seq
-     - 4 sdff, 3 nand2, 3 nor2, 3 and2, 4 or2, 4 xor2, 4 aoi21, 4 aoi22, 4 oai21, 4 oai22, 3 ao22, 2 inv2, 4 inv4,
-       4 buf2, 3 buf4, 4 tielo (57 cells)
-   * - steer, fence_tracker, return
-     - all 66 of each
+Release 1.3 is a new layout, so its spares are placed afresh at both levels and none is in use. The 22 spares of the 1.1
+top that ECO 1 used belong to release 1.2, whose layout still holds them (Inshore-LSQ plan, ECO 1). In 1.3 the ECO's
+logic comes from the RTL, and the top again holds all 330 spares (1.08% of its cells), 66 in each cluster. Each bank
+copy holds its 306 (0.94%).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each level into ``build/handoff/``, each with a manifest of every file, its
-source, the stage (the ECO database), the commit and the corners. The bank's folder also holds the macro-set script,
-the register file's views that it writes, and the rebank note (doc/rebank.rst).
+source, the stage, the commit and the corners. The bank's folder also holds the macro-set script, the register file's
+views that it writes, and the rebank note (doc/rebank.rst).
 
-Release 1.2 delivers the top after ECO 1, in ``build/handoff/lsq_top_eco1/``, beside the 1.1 bank in
-``build/handoff/lsq_bank/``. The ECO changed metal and vias below M7 alone, so the top's outline, pins and obstructions
-are those of 1.1. ``make handoff`` compares the ECO'd top's LEF with the 1.1 top's pin by pin and obstruction by
-obstruction, and fails on any difference. The file is not the same to the byte, because the supply pins come first in
-it. The 1.1 top's own views are no longer built by ``make handoff``.
+Release 1.3 delivers ``lsq_bank`` in ``build/handoff/lsq_bank/`` and ``lsq_top`` in ``build/handoff/lsq_top/``. Both
+are new layouts, so every file of both folders replaces its 1.2 version. ``make handoff`` also runs the footprint
+checks of both levels, and fails if a pin, the outline or a macro place differs from 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -454,18 +514,20 @@ pins on that layer and the M6 bands above. M8 is closed where the mesh straps li
 pins. The bank's LEF is the one the top is built on.
 
 The views are written in the functional mode and judged against the functional sign-off, port by port, at SS and FF
-(``make view-check-lsq_bank view-check-lsq_top``). In the release run no port of either level's views was more than
-0.3 ps optimistic, and none more than 11.1 ps pessimistic (the top's ``ring_out_ready`` at SS), so the chip can take
-them as they are, with no margin of its own at the block's ports. The check holds them at the SDC's drivers (BUFx4)
-and loads (10 fF); other drivers and loads rely on the tables' slopes, which were not compared.
+(``make view-check-lsq_bank view-check-lsq_top``). In the release 1.3 run no port of either level's views was more than
+0.4 ps optimistic (the top's ``flush_rob_id[5]``, output hold at SS), and none more than 10.1 ps pessimistic (the top's
+``ring_out_ready`` at SS), so the chip can take them as they are, with no margin of its own at the block's ports. The
+check holds them at the SDC's drivers (BUFx4) and loads (10 fF); other drivers and loads rely on the tables' slopes,
+which were not compared.
 
-The top's views hold ``scan_en`` and ``test_mode`` at 0. In shift, ``test_mode`` moves the ring node onto
-``core_clk`` and ``scan_en`` switches every chain, and neither is in the top's views, so they must not be used to
-time scan shift. Time the block in shift from its netlist and parasitics (``lsq_top.v`` and ``lsq_top_slow.spef``
-or ``lsq_top_fast.spef``) under ``lsq_top_shift.sdc``, with the bank's views for the eight banks, as the block's own
-sign-off does. The bank's views can be used there because they are written with ``scan_en`` free, and so hold the
-arcs of ``scan_en``, ``scan_in`` and ``scan_out``, and none of their arcs depends on the clock period. Against the
-bank's own shift-mode sign-off they agree within 0.2 ps at every port, at SS and FF.
+The top's views hold ``scan_en`` and ``test_mode`` at 0. In shift, ``test_mode`` moves the ring node onto ``core_clk``
+and ``scan_en`` switches every chain, and neither is in the top's views, so they must not be used to time scan shift.
+Time the block in shift from its netlist and parasitics (``lsq_top.v`` and ``lsq_top_slow.spef`` or
+``lsq_top_fast.spef``) under ``lsq_top_shift.sdc``, with the bank's views for the eight banks, as the block's own
+sign-off does. The bank's views can be used there because they are written with ``scan_en`` free, and so hold the arcs
+of ``scan_en``, ``scan_in`` and ``scan_out``, and none of their arcs depends on the clock period. Against the bank's own
+shift-mode sign-off they agreed within 0.2 ps at every port, at SS and FF, when that was compared on the release 1.1
+bank. The view check of 1.3 compares the functional mode only.
 
 The SDC files source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets each
 budget against the mean arrival at the registers. Without it, give each ``set_input_delay`` and
@@ -480,3 +542,43 @@ their power is taken as 1.5 mW each for the IR analysis, and the block's slow an
 macro arcs inside their own. The paths from and into the macros (the bank's stage 4 and 5, and the store-data read
 for drains) and the IR figures above are estimates. In the GDS the macros are empty cells, so the chip's DRC and LVS
 of the block do not cover them. A real memory release needs its own views, after which the bank must be timed again.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 takes the place of 1.2 in the chip with no change to the floorplan. The outline, every pin's place, layer
+and size, and the places of the banks and the register files are those of 1.2. ``make footprint-lsq_bank`` and ``make
+footprint-lsq_top`` hold both levels' LEF and final DEF to the footprint files written from the 1.2 release layouts,
+and they pass on the release 1.3 layouts (681 pins and 3 register files in the bank, 918 pins and 8 banks at the top).
+The function is that of 1.2, since the sources now hold ECO 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Release 1.2
+     - Release 1.3
+   * - views (database, GDS, LEF, Liberty, netlists, SPEF)
+     - the 1.1 bank and the 1.1 top after ECO 1
+     - both levels laid out again; the LEF pins are 1.2's
+   * - ``core_clk`` insertion, SS and FF
+     - 406.8 and 242.7 ps
+     - 312.8 and 215.1 ps
+   * - ``ring_clk`` insertion, SS and FF
+     - 95.2 and 62.6 ps
+     - 103.3 and 63.6 ps
+   * - bank clock pins at SS
+     - 208.2 to 243.0 ps
+     - 160.3 to 166.7 ps
+   * - scan chains
+     - 1.1's order, with ECO 1's four flops
+     - stitched again, new order and lengths of 1,185 to 1,186 at the top
+   * - power at TT
+     - 132.3 mW
+     - 127.6 mW
+   * - static IR drop at the top
+     - 1.51%
+     - 1.90%
+   * - spares
+     - 308 at the top, 22 used by ECO 1
+     - all 330 at the top, unused
