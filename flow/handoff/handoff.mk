@@ -15,7 +15,8 @@ include flow/top/top.mk
 endif
 
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_STAGE   := 6_eco
+# the stage whose database the final one is, named in the manifests
+HANDOFF_STAGE   := 7_power
 HANDOFF_CORNERS := slow fast typical
 
 BANK_HANDOFF := $(HANDOFF_DIR)/lsq_bank
