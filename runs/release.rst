@@ -5,6 +5,196 @@ A release is named by its commit. Its release run is one ``make signoff`` on a c
 empty build folder, on the project's machine, followed by ``signoff run --release`` at each level on the same layouts
 and ``make handoff`` on the same checkout.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 0ec04e0. It lays both levels out again with designed clock trees and a power recovery stage,
+inside release 1.2's outline, pins and macro places, and its sources hold ECO 1 (doc/plan.rst, Clock tree, Power
+recovery and Release 1.3: the fold; runs/recovery.rst; runs/power_recovery.rst).
+
+The run
+~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 THREADS=8`` ran on a clean clone of 0ec04e0, with the project's
+shared folder beside it and an empty build folder, from 19:48 to 21:20 (1 h 32 min). It rebuilt both levels to GDS,
+drew their clock trees, ran the whole sign-off of lsq_bank and lsq_top and then the project's checks on both layouts
+(``RELEASE EXIT 0``: every step passed).
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lsq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The final DEFs (md5 47082e17... for the bank, 3010c233... for the top) are the same to the byte as those of the runs
+that the documents were first written from in the working checkout, at the same thread count. The lock check passed at
+both levels, global routing ended without overflow at both levels, and the drc check judged no marker on 36 of the
+bank's 100 windows and 207 of the top's 1,032. The record check wrote runs/signoff.csv, committed from this run.
+signoff/pending holds one row of the project's own, the bank's register clock spread (below).
+
+The project's checks on the released layouts, all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - lsq_bank
+     - lsq_top
+   * - targets, closure
+     - 0 failed, 0 failed (the closure read the ECO stage's report, since 0ec04e0 predates the final stage's)
+     - 0 failed (chains 1,185, 1,185, 1,185, 1,186), 0 failed
+   * - footprint against release 1.2
+     - PASS, 681 pins and 3 register files
+     - PASS, 918 pins and 8 banks
+   * - spares
+     - PASS, 306 in 9 clusters (0.94%)
+     - PASS, 330 in 5 clusters (1.08%)
+   * - scan shift
+     - 8 chains, 5,368 flops
+     - 68 chains, 47,685 flops
+   * - reset from unknown
+     - 280 checks known
+     - 2,495 checks known in the power-up order; the unordered run fails as required
+   * - equivalence
+     - exit 0, 8 s
+     - exit 0, 4 s
+   * - scan enable, shift SS and FF
+     - setup +6,460.0 ps, hold +55.4 ps
+     - setup +5,149.3 ps, hold +31.8 ps; flat setup +5,142.2 ps
+   * - views against sign-off
+     - PASS at SS and FF, at most +0.1 ps optimistic
+     - PASS at SS and FF, at most +0.4 ps optimistic; most pessimistic 10.1 ps at ``ring_out_ready``
+   * - recovery targets
+     - tree 0.944 mW (at most 0.961), mean 160.5 ps (at most 165)
+     - tree 2.645 mW (at most 2.955), block 127.578 mW (at most 128.735), mean 312.8 ps (at most 330), bank pins
+       6.4 ps apart (at most 10)
+   * - clock OCV, worst 20 setup paths at SS
+     - 5.2 to 14.5 ps
+     - 16.4 to 29.6 ps
+
+Flat timing of the top with the eight bank copies, from their final netlists and sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, 1.3 (1.1)
+     - Hold, 1.3 (1.1)
+   * - func SS
+     - +27.2 ps (+18.5)
+     - +27.8 ps
+   * - func FF
+     - +182.4 ps
+     - +10.0 ps (+4.9)
+   * - shift FF
+     - +6,448.1 ps
+     - +10.0 ps (+4.5)
+
+What moved from 1.2
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+     - Cause
+   * - bank mean clock arrival at SS
+     - 203.0 ps
+     - 160.5 ps
+     - SLVT levels above LVT leaves of up to 64 registers, gates at their registers' centre
+   * - top mean clock arrival at SS
+     - 406.8 ps
+     - 312.8 ps
+     - SLVT trunk without repeaters in the channel, taps driving the bank pins directly, the bank's shorter tree
+   * - eight bank pins at SS
+     - 34.8 ps apart
+     - 6.4 ps apart
+     - a balanced split with the same cells and wire at each level, and no bank pin delayed by itself
+   * - clock tree power, bank and top
+     - 1.281 mW, 3.941 mW
+     - 0.944 mW, 2.645 mW
+     - 468 and 943 tree buffers against 192 and 239; 256 of the top's gates drive their three registers themselves
+   * - block power at TT
+     - 132.28 mW
+     - 127.58 mW
+     - the trees, and the power stage's higher threshold voltages where slack allows
+   * - bank setup at SS, hold at FF
+     - +23.1 ps, +11.1 ps
+     - +30.3 ps, +15.5 ps
+     - the new tree with the flow's repair on it, not traced path by path; input hold timed 8 ps before the mean in
+       the layout
+   * - top setup at SS, hold at FF, hold in shift
+     - +29.2 ps, +6.9 ps, +6.4 ps
+     - +34.2 ps, +10.0 ps, +10.0 ps
+     - the ECO judges its swaps and repairs on sign-off's extraction
+   * - flat setup at SS
+     - +5.7 ps
+     - +27.2 ps
+     - the bank's scan_out budget follows the top's port budget and the wire to the port
+   * - bank register clock spread at SS
+     - 11.9 ps
+     - 45.8 ps
+     - leaves that differ in load from a few registers to 64; missed, in signoff/pending
+   * - SLVT share, bank and top
+     - 9.1%, 18.2%
+     - 2.0%, 3.4%
+     - the power stage
+   * - placed cells, bank and top
+     - 32,853, 31,393
+     - 32,516, 30,676
+     - fewer tree and repair buffers
+   * - static IR drop, top
+     - 1.51%
+     - 1.90% (share 2%)
+     - not traced
+   * - views, most pessimistic port
+     - 11.1 ps at ``ring_out_ready``
+     - 10.1 ps at ``ring_out_ready``
+     -
+
+The release bars and the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --release -j 8`` ran at each level on the same layouts, in the same checkout, with
+the recorded runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (11 min, record 21 of 21)
+   SIGNOFF PASS lsq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults            (29 min, record 22 of 22)
+
+``make handoff handoff-parasitics HANDOFF_STAGE=7_power`` then passed on the same checkout in 39 s, reusing the views
+that the release run had written: the footprint checks passed at both levels against release 1.2, and the delivered
+parasitics equal sign-off's. The stage name is given on the command line because 0ec04e0's hand-off rules still named
+the ECO stage in the manifests (fixed since, 9a6bfc4). The manifests read "commit 0ec04e0 with local changes to
+runs/signoff.csv", the record that the run wrote.
+
+A second drc draw ran at each level with ``--seed 2``, each with its own ``--out``: PASS at both, no marker judged.
+runs/drc_windows.txt lists the window centres of both draws (flow/checks/drc_windows.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release draw
+     - Seed 2
+     - In both
+     - Covered
+   * - lsq_bank
+     - 36 of 100
+     - 36
+     - 16
+     - 56 of 100
+   * - lsq_top
+     - 207 of 1,032
+     - 207
+     - 112
+     - 302 of 1,032
+
+CI's ``.ci/run`` on a clean clone of 8c9b4fc, whose flow files are the release's with the closure check reading the
+final stage's report, passed in 1,169 s with an empty HOME, while the release run's sign-off ran beside it.
+
 Release 1.2
 -----------
 
