@@ -369,9 +369,10 @@ The record of each run is the file named in the first column.
      - not run
      - block 132.28 to 131.51 mW at TT
    * - release.rst (release 1.3)
-     - see release.rst
+     - 0ec04e0
      - lsq_bank, lsq_top
-     - make signoff on a clean clone, whole sign-off of both levels, project checks
+     - make signoff on a clean clone, whole sign-off of both levels, project checks; --release at both; make
+       handoff; a second drc draw
      - bank +30.3, top +34.2, flat +27.2
      - 0
      - bank +15.5, top +10.0, flat +10.0 (FF, both modes)
