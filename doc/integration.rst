@@ -188,7 +188,8 @@ Each clock domain has its own synchronous, active-low reset, sampled on its own 
 
 #. Drive ``core_rst_n`` low with ``core_clk`` running. Every ready output is low from the cycle after ``core_rst_n``
    is first sampled low. One sampled low cycle reaches every register, since the reset passes through one register in
-   the top and one more in each bank.
+   the top and one more in each bank; the top's own units stay in reset for both cycles, so that no work from before the
+   reset crosses between the top and a bank after it.
 #. Release ``core_rst_n``. The readies rise two cycles after the top's first reset register releases, once every bank
    has left reset, and the ports accept transfers from then on.
 #. Drive ``ring_rst_n`` low for at least one ``ring_clk`` edge after power-up. The ring node then sends its cleared

@@ -257,7 +257,9 @@ Squash
 
 A squash in cycle s kills every uncommitted operation from the squashed slot on, in every queue and pipeline stage,
 including the request presented in cycle s. Results and flushes that would be presented in s+2 or later come out with
-valid low. A committed store and an atomic already pushed to the commit-order queue are never killed. The top kills
+valid low. A committed store and an atomic already pushed to the commit-order queue are never killed. The fence
+tracker kills every barrier from the squashed slot on that the pointer has not passed, pushed or not, since its record
+has not retired; a pushed barrier before r goes with the rest, and the load hold no longer counts it. The top kills
 requests in stage 2, and results and flushes in stage 7 against the squashes of the last three cycles, which covers
 whatever left a bank before the bank saw the squash. The banks kill entries and stages 3 to 5.
 
@@ -268,6 +270,13 @@ Resets
 register of its own, loaded with ``core_rst_n & first & second``, so every ready falls with the first reset register and
 rises only after the banks have left reset. Stage 2 kills every request while the first reset register is low, which
 discards a transfer made in the cycle in which the reset was first sampled low.
+
+The top's own units (steering, fence tracker, drain sequencer, return and the ring node's core side) are in reset while
+the first register or the top's copy of the second is low. With a reset of one sampled low cycle they are then in reset
+in the banks' reset cycle as well as in the cycle before it, so nothing that a bank sent before its reset (commit
+reports, results, flush requests, drain responses, parity reports) is taken after it, and no drain request or free
+that the top sent before it reaches a bank after it. A result, flush or drain from before the reset is presented at
+most in the cycle after ``core_rst_n`` is first sampled low.
 
 The ring node's two handshake crossings run continuously, each sending its whole word again as soon as the previous one
 is acknowledged. After a reset of either domain the crossings start again from their reset state, so the control word
@@ -713,6 +722,11 @@ the drain sequencer's staging clock gate. That gate drove all 131 staging regist
 before them. The staging registers now sit behind four gates with the same enable (commit 75e64a9). A first attempt,
 which opened the gate on the head slot alone and selected the load at the registers (commit 15d8087), put
 ``drn_ready`` on 131 select inputs and left the top's detailed routing stalled, so it was replaced.
+
+Release 1.4 makes two more, each for failing cases of the bench: the top's units are held in reset for the banks' reset
+cycle too (``one_cycle_reset_after_commit`` and ``one_cycle_reset_result``; see Resets), and a squash kills a pushed
+barrier that the pointer has not passed (``squash_reached_release``; see Squash). Only the top's RTL changes; the bank's
+does not.
 
 ECO 1
 -----
