@@ -105,7 +105,7 @@ Ports
    * - ``st_valid``, ``st_ready``
      - in, out
      - 1
-     - store, SC or AMO address
+     - store, SC or AMO address; ``st_ready`` is high whenever the block is out of reset
    * - ``st_addr``, ``st_rob_id``, ``st_size``
      - in
      - 48, 9, 2
@@ -122,7 +122,7 @@ Ports
    * - ``sd_valid``, ``sd_ready``
      - in, out
      - 1
-     - store data
+     - store data; ``sd_ready`` is high whenever the block is out of reset
    * - ``sd_rob_id``
      - in
      - 9
@@ -166,7 +166,9 @@ Ports
    * - ``rob_retire_ptr``
      - in
      - 9
-     - oldest unretired slot; moves forward by 0 to 8 slots a cycle
+     - oldest unretired slot. It may take any value while ``core_rst_n`` is low. From the first cycle after the
+       reset (the first in which ``core_rst_n`` is high) it moves forward by 0 to 8 slots a cycle, the first step
+       counted from the value presented in the last cycle of the reset
    * - ``rob_squash_valid``, ``rob_squash_id``
      - in
      - 1, 9
@@ -174,7 +176,7 @@ Ports
    * - ``fence_valid``, ``fence_ready``
      - in, out
      - 1
-     - ordering record
+     - ordering record; ``fence_ready`` is high while the block is out of reset and two barriers are free
    * - ``fence_kind``
      - in
      - 2
@@ -214,7 +216,7 @@ Ports
    * - ``snp_valid``, ``snp_ready``
      - in, out
      - 1
-     - a line left the L1 (invalidation or eviction)
+     - a line left the L1 (invalidation or eviction); ``snp_ready`` is high whenever the block is out of reset
    * - ``snp_addr``
      - in
      - 42
@@ -230,7 +232,8 @@ Ports
    * - ``drn_addr``, ``drn_data``, ``drn_be``
      - out
      - 48, 64, 8
-     - address (``addr[2:0]`` zero), data and byte enables in doubleword lanes
+     - address (``addr[2:0]`` zero), data and byte enables in doubleword lanes. The bytes of ``drn_data`` whose
+       ``drn_be`` bit is low hold the store's ``sd_data`` bytes as presented
    * - ``drn_kind``
      - out
      - 4
@@ -242,7 +245,7 @@ Ports
    * - ``ack_valid``, ``ack_ready``
      - in, out
      - 1
-     - the drain with ``ack_tag`` has completed coherence
+     - the drain with ``ack_tag`` has completed coherence; ``ack_ready`` is high whenever the block is out of reset
    * - ``ack_tag``
      - in
      - 4
@@ -333,17 +336,32 @@ while two are free.
    * - Record on slot r
      - Effect
    * - fence (pred P, succ S)
-     - Completes once every older operation has retired and, if P holds W, every older store has been acknowledged. Until
-       then, if S holds R, loads after r replay, and no store or atomic after r drains.
+     - Completes once the retire pointer has passed r, every older record has completed, and every older store has
+       been presented on ``drn_`` and, if P holds W, acknowledged. Until then, if S holds R, loads after r replay, and
+       no store or atomic after r drains.
    * - release
-     - The operation r waits until every older load has retired and every older store has been acknowledged (a load
-       replays, a store does not drain). Loads after r replay until r itself is acknowledged (for a store, SC or AMO) or
-       has retired (for an LR).
+     - The operation r waits until the retire pointer has reached r, every older record has completed, and every older
+       store has been presented on ``drn_`` and acknowledged (a load replays, a store does not drain). Loads after r
+       replay until the pointer has passed r and every store up to r, r itself for a store, SC or AMO, has been
+       presented and acknowledged. A release on a plain load is treated as on an LR: the record does not say what r is.
    * - acquire
-     - Loads after r replay, and stores after r do not drain, until r has retired and every store up to r has been
-       acknowledged.
+     - Loads after r replay, and stores after r do not drain, until the pointer has passed r (r has retired), every
+       older record has completed, and every store up to r has been presented on ``drn_`` and acknowledged.
    * - acquire and release
      - Both of the above.
+
+In cycles of the ports, a load after r that a record holds:
+
+* replays if it is transferred in or before the cycle in which the last of the pointer and acknowledgement conditions
+  of the record and of every older record is met (the pointer presented past or at their slots, the ``ack_`` transfer
+  of the last store that they wait for);
+* may replay or go if it is transferred later;
+* no longer replays for the record if it is transferred 12 or more cycles after the last of all the conditions of the
+  record and the older records, the first ``drn_valid`` cycle of the last older store included, plus one cycle for
+  each older barrier (a record takes one or two).
+
+The block completes a record once the older stores have been issued for draining, which comes before they are
+presented, so a load can go before the last of them is presented; their presentation only bounds the wait.
 
 The record of an AMO or SC with acquire is complete only after the AMO's acknowledgement, because the ROB retires an
 atomic only after the L1 answers it.
@@ -455,13 +473,17 @@ The block relies on these rules. A bench or a model that breaks them is outside 
   replay nor killed.
 * No request, store data or record names a slot that the retire pointer passes in the same cycle.
 * The ROB retires an AMO or SC only after the L1 has answered it. Once an atomic's ``st_`` transfer has happened and the
-  retire pointer has reached it, the ROB does not squash it until the L1 answers.
+  retire pointer has reached it, the ROB does not squash it until the L1 answers, unless the block flushes it with
+  cause 1. The atomic counts as reached from the cycle in which ``rob_retire_ptr`` presents its slot, so no squash
+  names it from that cycle on, the squash of that very cycle included.
 * A squash never names a slot that the retire pointer has passed. The execute unit presents no squashed operation after
   the squash cycle.
 * Each ordering record is presented in program order, at least one cycle before the operation that it annotates,
   before any younger memory operation, and before the retire pointer reaches its slot.
-* The L1 reads a load's data no earlier than the cycle after the load's transfer, and presents the snoop of a line no
-  earlier than the cycle in which the line leaves it.
+* The L1 reads a load's data one to three cycles after the load's transfer, and presents the snoop of a line in the
+  cycle in which the line leaves it. A load replays on a snoop of its line presented from its transfer cycle to two
+  cycles after it, so a load that can read a line's new data meets the snoop of the line's old copy while it still
+  replays, and a load that read the old copy is marked snooped or replays.
 * ``sd_be`` equals the store's byte mask, and ``sd_`` follows ``st_`` by at least one cycle.
 * The L1 sends a snoop for every line that leaves it, by invalidation or by eviction.
 * The L1 is reset with the core, so no acknowledgement of a drain made before a core reset arrives after it. It
@@ -474,7 +496,8 @@ Resets
 cycle after ``core_rst_n`` is first sampled low, and stays low until every stage has left reset, two cycles after the
 first register releases. A transfer in the cycle in which ``core_rst_n`` is first sampled low is discarded. A core reset
 alone empties the load and store queues, the commit-order queue, the ordering barriers and the outstanding drains, and
-clears the core-side status. It leaves the ring registers alone.
+clears the core-side status. It leaves the ring registers alone. A result, flush or drain of a request taken before a
+core reset may still be presented in the cycle after ``core_rst_n`` is first sampled low, and never later.
 
 In release 1.1 a core reset also clears the core side's copy of CTRL and stops the crossing, and the ring node sends the
 whole control word to the core side again once the core reset has ended, a full handshake round later (25 to 35 core
@@ -483,7 +506,11 @@ the core reset leaves the copy alone and the crossing runs through it, so every 
 after a core reset, and a CTRL write during a core reset reaches the core side as it would outside one.
 
 ``ring_rst_n`` resets only the ring node's registers on ``ring_clk``, which clears the control word. The ring node sends
-the cleared control word to the core side once the ring reset has ended. Core traffic goes on throughout.
+the cleared control word to the core side once the ring reset has ended. Core traffic goes on throughout. During a ring
+reset ``ring_in_ready`` is low from the ring cycle after ``ring_rst_n`` is first sampled low, and rises again in the
+second ring cycle after it is first sampled high; ``ring_out_valid`` is low from the second ring cycle after
+``ring_rst_n`` is first sampled low until a new packet leaves. A packet held in the node, in part or whole, incoming or
+outgoing, is lost.
 
 After power-up the ring side holds an undefined control word until its first reset. In release 1.1 it sends that word
 to the core side like any other once the core reset has ended, so forwarding and parity injection are undefined until
@@ -518,14 +545,17 @@ The command byte is ``{write, register[6:0]}``. For a read the data byte is igno
    * - 0x00
      - CTRL
      - read, write
-     - bit 0 ``inject_parity``: while set, every store-data write stores parity bit 0 inverted. Bit 1
+     - bit 0 ``inject_parity``: while set, every store-data write stores parity bit 0 inverted, whatever its byte
+       enables, so every word written while it is set fails its check when it is read. Bit 1
        ``forward_disable``: loads that would hit replay instead. Bit 2 ``clear_error``: while set, the sticky error
        bits are held clear. Bit 3 ``drain_single``, from release 1.2: one drain outstanding at a time (see Stores).
        Bits 7:4 read zero (bits 7:3 in release 1.1).
    * - 0x01
      - STATUS
      - read
-     - bit 0 sticky parity error, bits 3:1 bank of the first error, bit 4 a poisoned drain was sent. Bits 7:5 zero.
+     - bit 0 sticky parity error, bits 3:1 bank of the first error (zero while bit 0 is clear), bit 4 a poisoned
+       drain was sent. Bits 0, 3:1 and 4 are sticky: a core reset clears them, and ``clear_error`` holds all three
+       fields clear while it is set. Bits 7:5 zero.
    * - 0x02
      - ID
      - read
@@ -535,15 +565,27 @@ The command byte is ``{write, register[6:0]}``. For a read the data byte is igno
      - read
      - zero; writes are ignored
 
-CTRL lives on ``ring_clk`` and reaches the core side through a handshake crossing that runs all the time. The crossing
-samples the word once a round, every six ring cycles, and the core side loads it three to four core cycles after the
-sample. A write takes effect on the ring side in the cycle in which the node starts its response (``ring_out_valid``
-rises), and the core side sees it between one ring cycle and six ring cycles plus four core cycles after that, 34 ns at
-the nominal clocks. STATUS is copied the other way in the same manner.
+CTRL lives on ``ring_clk`` and reaches the core side through a handshake crossing that runs all the time; STATUS lives
+on the core side and reaches the ring side through a second one. Each samples its word once a round. In a round the
+request and then its acknowledgement rise and fall, each through two synchronizer registers of the other clock: each
+half of a round is two to three cycles of the destination clock, taken up to the next edge of the source clock, plus
+two cycles of the source clock. The figures in ns below hold at the rated clocks (``core_clk`` 869 ps, ``ring_clk``
+5 ns); a slower ``core_clk`` or a faster ``ring_clk`` lengthens the rounds.
+
+* CTRL: at the rated clocks three core cycles are shorter than one ring cycle, so a round is six ring cycles. The core
+  side loads the word three to four core cycles after the sample. A write takes effect on the ring side in the cycle in
+  which the node starts its response (``ring_out_valid`` rises), and the core side sees it between one ring cycle and
+  one round plus four core cycles after that, 34 ns at the rated clocks.
+* STATUS: a round is four to six ring cycles plus four to six core cycles (24 to 35 ns at the rated clocks), and the
+  ring side loads the word two to three ring cycles after the sample. A change on the core side reaches the ring side's
+  copy between one core cycle plus two ring cycles and nine ring cycles plus six core cycles after it, 11 to 50 ns at
+  the rated clocks. A read returns that copy as it stands in the ring cycle before its response starts.
 
 Parity
 ------
 
 Store data are kept with one parity bit a byte, and the load payload with two. A store-data word that fails its check
-makes a forwarding load replay and sets the sticky error, and is drained with ``drn_poison`` high. The sticky error and
-the bank number of the first error are readable in STATUS.
+makes a forwarding load replay and sets the sticky error, and is drained with ``drn_poison`` high. A store-data word is
+checked on all eight bytes, whatever its byte enables. A load payload word that fails its check, when it is read for a
+flush, sets the sticky error and the bank field in the same way, and the flush is presented as usual, with the word's
+``pc_hash`` as read. The sticky error and the bank number of the first error are readable in STATUS.
