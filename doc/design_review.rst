@@ -207,7 +207,7 @@ Sign-off findings
 
 These came from the whole sign-off runs and the closure pass after the RTL freeze (runs/). Cover names the check or
 run that shows the fix. In the release 1.0 run (runs/release.rst) every cover of S1 to S9 passed. In the release
-1.1 run they passed again, and S10 closed on the view check (H1); S11 stays open.
+1.1 run they passed again, and S10 closed on the view check (H1). S11 is closed by the interface's bound.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,8 @@ run that shows the fix. In the release 1.0 run (runs/release.rst) every cover of
      - The interface gives no bound on how long loads stay held once an ordering record's conditions are met at the
        ports (45 replays of the random run fall in that window).
      - minor
-     - Open. The bench allows 12 cycles.
+     - Closed: doc/interface.rst, Ordering records, gives the bound in cycles of the ports, the 12 cycles that the
+       bench's model allows.
      - ``test=random``
 
 Release 1.0 hand-off findings

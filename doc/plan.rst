@@ -183,7 +183,84 @@ run puts a fence in 1% of its operations and an acquire or release record on abo
 sends a replayed load again 5 to 17 cycles after the result, so a load that waits behind a barrier for older operations
 to retire replays many times. The 45 of the second row were presented after the barrier's conditions had been met at the
 ports but before it completed. A barrier completes only once the commit-order queue's head has reached it, which is after
-every older committed store has been issued, and the interface leaves that delay open.
+every older committed store has been issued; the interface bounds that delay (doc/interface.rst, Ordering records).
+
+Bank ports
+----------
+
+``lsq_bank`` is delivered and timed as a partition of its own, with its own views, and is built for ``LQ_ENTRIES`` 16
+to 32 (``SQ_ENTRIES`` is three quarters of it). Every input goes straight into the bank's input register and every
+output comes from a register. In the table, cycle 0 is the cycle in which a value stands at the bank's input pins, at
+whose end the input register loads it (the end of stage 2); the bank's work on it starts in cycle 1 (stage 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Dir
+     - Carries
+     - Cycle
+   * - ``ld_sel``, ``ld0_*``, ``ld1_*``
+     - in
+     - the bank's load of each port (``ld_sel`` bit p selects port p): tag, mask, ROB ID, destination, PC hash
+     - searched in cycle 1; its result on ``res_`` in cycle 4
+   * - ``st_*``
+     - in
+     - store, SC or AMO address: tag, mask, ROB ID, kind
+     - written into a free entry and searched against the loads in cycle 1; a flush for it in cycle 4
+   * - ``sd_*``
+     - in
+     - store data by ROB ID, with byte enables
+     - written into the store-data macros in cycle 1; dropped if no uncommitted entry has the ROB ID
+   * - ``snp_*``
+     - in
+     - a line leaving the L1, ``addr[47:9]`` of it
+     - matched against the loads in the queue and in stages 3 to 5 and the stores read for draining in cycle 1
+   * - ``rob_retire_ptr``, ``rob_squash_*``
+     - in
+     - the retire pointer every cycle, and the squash
+     - the stores that a step passes are committed in cycle 1 and reported on ``cmt_mask`` in cycle 2; a squash kills
+       the stage-3 requests and the results and flushes in stages 4 and 5 in cycle 1, and its entries are gone from
+       cycle 2 (an atomic committed in cycle 1 stays)
+   * - ``drq_*``
+     - in
+     - a drain request with the sequencer's reorder slot
+     - queued (8 deep) until a committed store not yet read is there and the store-data read port is granted, at the
+       earliest in cycle 1; one response for each request, two cycles after its grant
+   * - ``fre_*``
+     - in
+     - the entry of an acknowledged drain, as named by ``drs_index``
+     - the entry is freed at the end of cycle 1: a search in cycle 1 still sees it, none from cycle 2 on
+   * - ``cfg_*``
+     - in
+     - ``inject_parity`` and ``forward_disable`` from the core side's copy of CTRL
+     - used from cycle 1
+   * - ``res_*``
+     - out
+     - one load result: port, ROB ID, hit, replay, data in its lanes (zero unless a hit)
+     - four cycles after the load's inputs, valid low for a killed load
+   * - ``fl_*``
+     - out
+     - one flush request: ROB ID, cause, PC hash (zero for cause 1)
+     - four cycles after the store or load that caused it; the oldest candidate of the bank and cycle
+   * - ``cmt_mask``
+     - out
+     - bit k for the bank's store in slot ``prev + k`` that the pointer's step passes; an atomic at the pointer,
+       with its data, at bit ``step`` (the next cycle when ``step`` is 8)
+     - two cycles after the pointer's inputs
+   * - ``drs_*``
+     - out
+     - the response to a drain request: the request's slot, the entry index, tag, data, byte enables, kind, and poison
+       (the word failed its parity check); the oldest committed store of the bank not yet read
+     - two cycles after the request's grant, three at the earliest after the request
+   * - ``err_parity``
+     - out
+     - a word failed its parity check: a forwarding read, a drain read or a flush's payload read
+     - the cycle after the failing read's data (cycle 4 of a load or flush, the response's cycle for a drain)
+   * - ``scan_*``
+     - in, out
+     - eight chains, stitched in the layout
+     - shift mode only
 
 Commit, drain and ordering
 --------------------------
@@ -193,7 +270,7 @@ Commit report
 
 Each bank holds the retire pointer ``ptr`` and its value one cycle before, ``prev``. The pointer moves ``step = ptr -
 prev`` slots, at most 8. In that cycle a bank marks committed every store in slots ``prev`` to ``ptr - 1``, frees the
-loads there, and reports a 9-bit mask in which bit k names its store in slot ``prev + k``. An SC or AMO in slot ``ptr``
+loads there, and reports an 8-bit mask in which bit k names its store in slot ``prev + k``. An SC or AMO in slot ``ptr``
 is reported at bit ``step`` once, when the pointer has reached it and its data have arrived, but only while ``step``
 is below 8. The pointer waits on
 an atomic until the L1 answers, so an atomic held back this way is reported the next cycle, and at most 8 bank numbers
@@ -268,7 +345,7 @@ Resets
 
 ``core_rst_n`` goes through a first reset register in the top and a second in each bank. Each ready output is a
 register of its own, loaded with ``core_rst_n & first & second``, so every ready falls with the first reset register and
-rises only after the banks have left reset. Stage 2 kills every request while the first reset register is low, which
+rises only after the banks have left reset; ``fence_ready`` also needs two free barriers. Stage 2 kills every request while the first reset register is low, which
 discards a transfer made in the cycle in which the reset was first sampled low.
 
 The top's own units (steering, fence tracker, drain sequencer, return and the ring node's core side) are in reset while
