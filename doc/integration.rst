@@ -240,9 +240,9 @@ targets, and the hand-off SDC holds them.
      - 435
 
 The core's side must keep the contracts listed under Contracts on the neighbours in doc/interface.rst. The ones that
-most affect integration are that the L1 sends a snoop for every line that leaves it, acknowledges every drain tag
-exactly once, and is reset with the core, and that the ROB retires a store no earlier than 8 cycles after its
-``st_`` transfer.
+most affect integration are that the L1 sends a snoop for every line that leaves it, in the cycle in which the line
+leaves, reads a load's data one to three cycles after the load's transfer, acknowledges every drain tag exactly once,
+and is reset with the core, and that the ROB retires a store no earlier than 8 cycles after its ``st_`` transfer.
 
 Power
 -----
