@@ -462,7 +462,9 @@ The routed top has more than that at the middle of the spine: up to 1,711 signal
 has its own result and drain-response bus and each group merges at one place (runs/top_congestion.rst). The cut under
 an M7 strap pair was the narrowest, since the stacks from the rails to M7 covered 17% of the M4 and 27% of the M6
 tracks there. A spine rail therefore keeps its stack at every other strap pair, and placement keeps a free site on each
-side of every cell, so that the spine routes without overflow.
+side of every cell, so that the spine routes without overflow. A clock buffer draws ten to a hundred times the current of
+its neighbours, so once the tree is placed each spine rail under a clock buffer or inverter gets back its stacks at the
+strap pairs on both sides of the cell (``flow/top/rail_feeds.tcl``), about 400 of the 2,350 stacks taken off.
 
 Banks route on M1 to M6. A third of the M6 tracks over every bank is kept free for the L1 buses that cross the array,
 as routing blockages in bands that the bank's LEF leaves open. The top keeps the same bands free across the whole die,

@@ -314,4 +314,7 @@ set stage 3_cts
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/top/clock_report.tcl
 
+# the spine rails under the clock buffers get back their stacks at both neighbouring strap pairs
+source $::env(FLOW_DIR)/top/rail_feeds.tcl
+
 source $::env(FLOW_DIR)/common/save.tcl

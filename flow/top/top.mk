@@ -130,7 +130,7 @@ TOP_TIMED_INPUTS := $(TOP_FLOW) $(TOP_SHIFT_SDC) $(BANK_VIEW_DIR)/lsq_bank_slow.
 # clock tree, setup and hold repair at the slow and the fast corner
 $(TOP_DIR)/3_cts.sum: $(TOP_DIR)/2_place.odb FORCE
 	$(call content_sum,$(TOP_DIR)/2_place.odb $(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/clock_report.tcl \
-	    flow/top/scan_order.tcl flow/common/clock_gates.tcl,$(FAST_LIB_FILES))
+	    flow/top/scan_order.tcl flow/common/clock_gates.tcl flow/top/rail_feeds.tcl,$(FAST_LIB_FILES))
 
 $(TOP_DIR)/3_cts.odb: $(TOP_DIR)/3_cts.sum
 	$(top_timed_env) IN_DB=$(TOP_DIR)/2_place.odb OUT_DB=$@ \
