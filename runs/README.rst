@@ -368,6 +368,17 @@ The record of each run is the file named in the first column.
      - no wire changed
      - not run
      - block 132.28 to 131.51 mW at TT
+   * - release.rst (release 1.4)
+     - 61ba730
+     - lsq_bank, lsq_top
+     - make bench before and after the mends; make signoff on a clean clone, whole sign-off of both levels, project
+       checks; --release at both; make handoff
+     - bank +30.3, top +50.0, flat +30.0
+     - 0
+     - bank +15.5, top +10.3, flat +12.2 (FF, both modes)
+     - none
+     - 0 judged
+     - 9,239 and 100,893 (die); 127.07 mW at TT; top IR 1.25%
    * - release.rst (release 1.3)
      - 0ec04e0
      - lsq_bank, lsq_top

@@ -5,6 +5,212 @@ A release is named by its commit. Its release run is one ``make signoff`` on a c
 empty build folder, on the project's machine, followed by ``signoff run --release`` at each level on the same layouts
 and ``make handoff`` on the same checkout.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 61ba730. It mends two faults at the top's ports of release 1.3 and lays the top out again; the
+bank's sources did not change and its layout is release 1.3's to the byte (doc/plan.rst, RTL freeze):
+
+* A core reset of one cycle. The top's units (steering, fence tracker, drain sequencer, return, the ring node's core
+  side) now stay in reset while either reset register is low, so they are in reset in the banks' reset cycle too, and
+  no commit report, result, flush, drain request, response, free or parity report from before the reset crosses the
+  two reset stages (commit 5577803). Failing cases: one_cycle_reset_after_commit and one_cycle_reset_result.
+* A release squashed after the retire pointer has reached it. A squash now kills every covered barrier that the
+  pointer has not passed, pushed or not, and the load-hold pick no longer spares a pushed barrier (commit 418e5ad).
+  Failing case: squash_reached_release.
+
+The bench before and after the mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k bench`` ran on a clean clone of 28cc9e6 (the release 1.3 RTL with the new lock and the three cases) and on a
+clean clone of 61ba730, each with its own empty build folder:
+
+.. code-block:: text
+
+   28cc9e6  FAIL bench 14 of 15 items passed (lsq_bank), 15 of 16 (lsq_top); 116 s
+            fail run/test=cases, at both levels:
+            BENCH FAIL cycle 3947: tests/cases/squash_reached_release.case:14: expected res0 rob 1 hit 0 replay 0,
+                                   got valid 1 rob 1 hit 0 replay 1
+            BENCH FAIL cycle 4066: res0 valid (rob 0) with no load presented 7 cycles before   (one_cycle_reset_result)
+            BENCH FAIL cycle 6232: drain-out stalled: pointer 1 of 1, 1 drains expected, 0 unacknowledged
+            BENCH FAIL cycle 6248: tests/cases/one_cycle_reset_after_commit.case:12: no drain of 000000008040
+                                   with data 0000000000000082
+   61ba730  PASS bench 15 of 15 items passed (lsq_bank), 16 of 16 (lsq_top); 115 s
+
+Every other run of the bench passed on the release 1.3 RTL. The release run's mutants at the top caught 29 of 30 and
+20 of 20 (the survivor is mutant 22, as in 1.3), with 100% of lines and branches covered.
+
+The first release run
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 8580795 (the mended RTL with the release 1.3 flow) gave
+SIGNOFF PASS at lsq_bank (28 passed) and SIGNOFF FAIL at lsq_top on the ir check alone: VSS 2.16% against the top's
+2% (15.1 mV at a leaf buffer of tap 1's register tree, 176.5 um, 119.3 um) and VDD 1.73%. Every one of the twelve worst
+rail segments held one clock buffer or inverter that drew nearly all of the segment's power, on a spine rail that the
+floorplan feeds from the M7 straps only at alternate strap pairs, every 21.6 um (runs/top_congestion.rst), at 10 to
+15 mV against about 3 mV on the rails around it. Release 1.3's top had read 1.90% at the buffers of tap 1's register
+tree, a rise from 1.2 whose cause was not traced then. That run's folders were on a machine
+that is gone; its figures above come from its sign-off report as read at the time.
+
+The fix (commit 61ba730, flow/top/rail_feeds.tcl): after the clock tree, each spine rail under a clock buffer or
+inverter outside the banks' halo gets back its stacks to the M7 straps at the strap pairs on both sides of the cell,
+398 stacks next to 238 cells of the 2,350 that the floorplan takes off. Global routing still ends without overflow
+and the router leaves no violation.
+
+The run
+~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 THREADS=8`` ran on a clean clone of 61ba730, with the project's
+shared folder beside it and an empty build folder, from 11:33 to 12:38 (1 h 5 min), while CI ran on another clean
+clone. It rebuilt both levels to GDS, drew their clock trees, ran the whole sign-off of lsq_bank and lsq_top and then
+the project's checks on both layouts (``RELEASE EXIT 0``: every step passed).
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lsq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ir  drop/VDD  1.1413 % (at most 2), 7.99 mV at clkbuf_0_clock_tap_316582 (338.634, 117.45)
+   ir  drop/VSS  1.2456 % (at most 2), 8.72 mV at rebuffer10485 (24.408, 126.9)
+
+The final bank DEF (md5 47082e17...) is release 1.3's. The top's (46375a3e...) is the same to the byte as that of the
+run in the working checkout from which the fix was judged, at the same thread count. Global routing ended without
+overflow at both levels, the router left no violation, and the drc check judged no marker on 36 of the bank's 100
+windows and 207 of the top's 1,032. The record check wrote runs/signoff.csv, committed from this run. signoff/pending
+holds one row of the project's own, the bank's register clock spread, unchanged with the bank (45.8 ps).
+
+The project's checks on the released layouts, all passed (the bank's figures are release 1.3's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - lsq_bank
+     - lsq_top
+   * - targets, closure
+     - 0 failed, 0 failed
+     - 0 failed (chains 1,185, 1,185, 1,185, 1,186; SLVT 2.8%), 0 failed (flow: setup +39.9 ps, hold +12.2 ps FF)
+   * - footprint against release 1.2
+     - PASS, 681 pins and 3 register files
+     - PASS, 918 pins and 8 banks
+   * - spares
+     - PASS, 306 in 9 clusters (0.94%)
+     - PASS, 330 in 5 clusters (1.12% of 29,528 cells)
+   * - scan shift
+     - 8 chains, 5,368 flops
+     - 68 chains, 47,685 flops
+   * - reset from unknown
+     - 280 checks known
+     - 2,495 checks known in the power-up order; the unordered run fails as required
+   * - equivalence
+     - exit 0, 7 s
+     - exit 0, 4 s
+   * - scan enable, shift SS and FF
+     - setup +6,460.0 ps, hold +55.4 ps
+     - setup +4,621.6 ps, hold +66.8 ps; flat setup +4,606.1 ps, hold +76.8 ps
+   * - views against sign-off
+     - PASS at SS and FF, at most +0.1 ps optimistic
+     - PASS at SS and FF, at most +0.4 ps optimistic; most pessimistic 11.7 ps at ``ring_out_ready``
+   * - recovery targets
+     - tree 0.944 mW (at most 0.961), mean 160.5 ps (at most 165)
+     - tree 2.453 mW (at most 2.955), block 127.067 mW (at most 128.735), mean 305.3 ps (at most 330), bank pins
+       2.8 ps apart (at most 10)
+   * - clock OCV, worst 20 setup paths at SS
+     - 5.2 to 14.5 ps
+     - 0.2 to 22.8 ps
+
+Flat timing of the top with the eight bank copies, from their final netlists and sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, 1.4 (1.3)
+     - Hold, 1.4 (1.3)
+   * - func SS
+     - +30.0 ps (+27.2)
+     - +35.3 ps (+27.8)
+   * - func FF
+     - +187.9 ps (+182.4)
+     - +12.2 ps (+10.0)
+   * - shift FF
+     - +6,179.2 ps (+6,448.1)
+     - +12.2 ps (+10.0)
+
+What moved from 1.3
+~~~~~~~~~~~~~~~~~~~
+
+Only the top moved; none of these figures was traced path by path unless the cause says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+     - Cause
+   * - top setup at SS, hold at FF (sign-off)
+     - +34.2 ps, +10.0 ps
+     - +50.0 ps, +10.3 ps
+     - a new layout of the mended RTL, not traced
+   * - static IR drop, top (VSS, VDD)
+     - 1.90%
+     - 1.25%, 1.14%
+     - the rail stacks back under the clock buffers (above)
+   * - top mean clock arrival at SS
+     - 312.8 ps
+     - 305.3 ps
+     - not traced
+   * - eight bank pins at SS
+     - 6.4 ps apart
+     - 2.8 ps apart
+     - not traced
+   * - top register clock spread at SS
+     - 58.2 ps
+     - 41.6 ps
+     - not traced
+   * - top clock tree power at TT, block power
+     - 2.645 mW, 127.58 mW
+     - 2.453 mW, 127.07 mW
+     - 237 tree buffers against 239; not traced further
+   * - top cells, synthesized and placed
+     - 18,229, 30,676
+     - 18,186, 29,528
+     - the mends and the new layout, not traced
+   * - SLVT share, top
+     - 3.4%
+     - 2.8%
+     - the power stage
+   * - top scan-enable tree
+     - 307 buffers, depth 18
+     - 305 buffers, depth 28, 2.55 ns at SS
+     - the repair's tree on the new placement, not traced
+   * - views, most pessimistic port
+     - 10.1 ps at ``ring_out_ready``
+     - 11.7 ps at ``ring_out_ready``
+     -
+
+The release bars and the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --release -j 8`` ran at each level on the same layouts, in the same checkout, with
+the recorded runs/signoff.csv, one level after the other:
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (589 s, record 21 of 21)
+   SIGNOFF PASS lsq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults            (1,636 s, record 22 of 22)
+
+``make handoff handoff-parasitics THREADS=8`` then passed on the same checkout in 43 s, reusing the views that the
+release run had written: the footprint checks passed at both levels against release 1.2 (5 groups each, 0 failed),
+and the delivered parasitics equal sign-off's. The manifests name stage 7_power and read "commit 61ba730 with local
+changes to runs/signoff.csv", the record that the run wrote.
+
+The second drc draw with ``--seed 2`` was started at each level after the hand-off and had not finished when this
+record was written, so release 1.4 has only the release run's draw at the top (207 of 1,032 windows). The bank's
+layout is release 1.3's, whose seed 2 draw passed (runs/drc_windows.txt).
+
+CI's ``.ci/run`` on a clean clone of 61ba730 passed in 1,057 s with an empty HOME, beside the release run.
+
 Release 1.3
 -----------
 

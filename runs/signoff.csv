@@ -25,19 +25,19 @@ lsq_top,bench_load_searches_per_kcycle,2000
 lsq_top,bench_single_drains_per_kcycle,62
 lsq_top,bench_snoops_per_kcycle,1000
 lsq_top,bench_store_searches_per_kcycle,1000
-lsq_top,cell_area_um2,4506.12
+lsq_top,cell_area_um2,4401.06
 lsq_top,core_area_um2,95963.8
 lsq_top,die_area_um2,100893
-lsq_top,excepted_endpoints,42
+lsq_top,excepted_endpoints,30
 lsq_top,exceptions,7
-lsq_top,hold_slack_ns,0.010005
+lsq_top,hold_slack_ns,0.010291
 lsq_top,max_delays_ns,0.869
 lsq_top,period_ns,0.869
-lsq_top,power_mw,127.578
-lsq_top,setup_slack_ns,0.034181
-lsq_top,synth_cells,18229
+lsq_top,power_mw,127.067
+lsq_top,setup_slack_ns,0.049956
+lsq_top,synth_cells,18186
 lsq_top,timed_endpoints,32108
-lsq_top,wire_length_um,771616
+lsq_top,wire_length_um,756320
 lsq_top_eco1,bench_drains_per_kcycle,1000
 lsq_top_eco1,bench_forward_latency_cycles,7
 lsq_top_eco1,bench_forwards_per_kcycle,1000
