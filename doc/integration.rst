@@ -5,9 +5,10 @@ Inshore-LSQ is a hard block, ``lsq_top``, placed once per core: eight hardened `
 of four, with the top's logic in a 44 um spine between them (Inshore-LSQ plan, Floorplan). The chip sees one
 rectangle of 422.712 x 238.680 um with its signal pins on all four edges and its supply on M9. The rules at the ports
 are in the interface specification (doc/interface.rst). This page gives what is needed to place, clock, power, test
-and time the block. It describes release 1.3, in which both levels are laid out again from sources that hold ECO 1,
-with new clock trees and a power recovery stage, inside the outline and pins of release 1.2. The figures below are
-those of the release 1.3 run (runs/release.rst) unless another run is named.
+and time the block. It describes release 1.4, whose top is laid out again from sources that mend a core reset of one
+cycle and a release squashed after the retire pointer reached it; its bank is release 1.3's layout, and both keep the
+outline and pins of release 1.2. The figures below are those of the release 1.4 run (runs/release.rst) unless another
+run is named; the bank's are the same as in 1.3.
 
 Outline and pins
 ----------------
@@ -90,7 +91,7 @@ The flow fixes each signal pin from a footprint file written from the 1.2 releas
 footprint-lsq_bank`` and ``make footprint-lsq_top`` compare each level's LEF (the bank's abstract, the top's hand-off
 LEF) and final DEF with that file. They fail on a pin that is missing, added, moved, resized or on another layer, on a
 changed outline, and on a macro moved or turned. The check passes at both levels on the 1.2 layouts themselves (the
-release 1.2 build, commit 12405fc) and on the release 1.3 layouts, with 681 pins and 3 register files in the bank and
+release 1.2 build, commit 12405fc) and on the release 1.3 and 1.4 layouts, with 681 pins and 3 register files in the bank and
 918 pins and 8 banks at the top.
 
 Clocks
@@ -114,19 +115,19 @@ budget of 330 ps at SS (Inshore-LSQ plan, Clock tree), so the insertion is about
      - Registers, earliest to latest
      - Release 1.2 mean
    * - ``core_clk``, SS
-     - 312.8
-     - 287.8 to 346.0
+     - 305.3
+     - 288.6 to 330.1
      - 406.8
    * - ``core_clk``, FF
-     - 215.1
-     - 196.5 to 236.6
+     - 210.3
+     - 199.7 to 228.8
      - 242.7
    * - ``ring_clk``, SS
-     - 103.3
+     - 92.0
      -
      - 95.2
    * - ``ring_clk``, FF
-     - 63.6
+     - 56.2
      -
      - 62.6
    * - a bank's ``core_clk``, from its own pin, SS
@@ -138,12 +139,12 @@ budget of 330 ps at SS (Inshore-LSQ plan, Clock tree), so the insertion is about
      - 87.1 to 122.6
      - 116.7
 
-Use 313 ps at SS and 215 ps at FF as the latency of ``core_clk`` at the pin, and 103 ps and 64 ps for ``ring_clk``.
-The figures are those of the release 1.3 run's sign-off (``clock_arrival_*``), and the spreads come from the insertion
+Use 305 ps at SS and 210 ps at FF as the latency of ``core_clk`` at the pin, and 92 ps and 56 ps for ``ring_clk``.
+The figures are those of the release 1.4 run's sign-off (``clock_arrival_*``), and the spreads come from the insertion
 check on the same layouts and parasitics. The views carry the clock insertion inside their port arcs, which the view
 check holds to sign-off (runs/handoff.rst).
 
-The top's tree reaches the eight bank clock pins within 6.4 ps of each other at SS, each four cells from the pin, and
+The top's tree reaches the eight bank clock pins within 2.8 ps of each other at SS, each four cells from the pin, and
 each bank adds its own 160.5 ps to the mean of its registers.
 
 .. list-table:: Bank clock pins, ps from the block's pin (midpoint of early and late, and offset from the eight pins'
@@ -154,29 +155,29 @@ each bank adds its own 160.5 ps to the mean of its registers.
      - SS
      - FF
    * - ``u_bank0/core_clk``
-     - 161.4, -0.8
-     - 116.9, -0.6
+     - 162.4, -0.7
+     - 118.2, -0.5
    * - ``u_bank1/core_clk``
-     - 161.5, -0.7
-     - 117.0, -0.5
+     - 162.7, -0.5
+     - 118.4, -0.3
    * - ``u_bank2/core_clk``
-     - 166.7, +4.5
-     - 121.2, +3.7
+     - 165.2, +2.1
+     - 120.3, +1.7
    * - ``u_bank3/core_clk``
-     - 160.3, -1.9
-     - 115.9, -1.6
+     - 162.5, -0.6
+     - 118.1, -0.6
    * - ``u_bank4/core_clk``
-     - 161.5, -0.8
-     - 117.0, -0.5
+     - 162.5, -0.7
+     - 118.2, -0.4
    * - ``u_bank5/core_clk``
-     - 161.6, -0.6
-     - 117.1, -0.4
+     - 162.7, -0.4
+     - 118.4, -0.3
    * - ``u_bank6/core_clk``
-     - 164.3, +2.0
-     - 119.0, +1.4
+     - 164.4, +1.3
+     - 119.6, +0.9
    * - ``u_bank7/core_clk``
-     - 160.4, -1.8
-     - 116.0, -1.5
+     - 162.6, -0.5
+     - 118.2, -0.5
 
 Setup uncertainty is 26 ps on ``core_clk`` and 150 ps on ``ring_clk``, hold uncertainty 8 ps on both. The block's
 timing was signed off with a BUFx4 driving each input, clocks included, and 10 fF on each output.
@@ -260,17 +261,17 @@ sign-off configuration: 45 VDD and 32 VSS pads over the die. A chip bump map wit
 analysis.
 
 The specification allows 3% of static drop per rail, shared as 1% in each bank and 2% in the top, because the drops of
-the two levels add. The bank read 0.64% of its 1% and the top 1.90% (13.3 mV) of its 2% in the release 1.3 run, so the
-block as a whole stays under 2.6%. The top's worst drop lies at the buffers of tap 1's register tree, near the middle of
-the spine (1.51% in 1.2, at the western end). Both figures rest on 1.5 mW for each register file and are estimates.
+the two levels add. The bank read 0.64% of its 1% and the top 1.25% (8.72 mV, VSS; VDD 1.14%) of its 2% in the release
+1.4 run, so the block as a whole stays under 1.9%. The top's worst VSS drop lies at the spine's western end and its worst
+VDD drop at tap 3's buffer (1.90% in 1.3, at tap 1's register tree, and 1.51% in 1.2). Both figures rest on 1.5 mW for each register file and are estimates.
 
-The top's sign-off power at TT over the bench's sustained workload is 127.6 mW, against 132.3 mW in 1.2, and most of the
-saving is in the clock trees (3.99 of 4.71 mW). The eight banks take 112.1 mW of it and the 24 register files 62.7 mW,
+The top's sign-off power at TT over the bench's sustained workload is 127.1 mW, against 132.3 mW in 1.2, and most of the
+saving is in the clock trees (4.18 of 5.22 mW). The eight banks take 112.1 mW of it and the 24 register files 62.7 mW,
 or 7.84 mW a bank. Of each bank's 7.84 mW, 4.50 mW is the specification's assumed 1.5 mW per macro, so the register
 files' figure is an estimate. The integration notes of release 1.2 gave the eight banks' whole 115.5 mW as the register
 files' power, which in 1.2 was 62.77 mW (runs/recovery.rst).
 
-.. list-table:: Power at TT, mW (``make power-groups-lsq_bank power-groups-lsq_top`` on the release 1.3 run)
+.. list-table:: Power at TT, mW (``make power-groups-lsq_bank power-groups-lsq_top`` on the release 1.4 run)
    :header-rows: 1
 
    * - Group
@@ -285,18 +286,18 @@ files' power, which in 1.2 was 62.77 mW (runs/recovery.rst).
      - 62.767
    * - clock trees
      - 0.944
-     - 2.645
-     - 10.200
+     - 2.453
+     - 10.009
      - 14.192
    * - everything else
      - 5.227
-     - 12.834
-     - 54.663
+     - 12.515
+     - 54.344
      - 55.324
    * - total
      - 14.011
-     - 15.479
-     - 127.578
+     - 14.968
+     - 127.067
      - 132.283
 
 The whole block's figures hold the 0.012 mW that the top's tree puts into the bank pins, which neither level's column
@@ -340,7 +341,8 @@ The scan flops have only an inverted output, so a chain may invert from ``scan_i
 check (``make scan-shift-lsq_top``) lists the length and the inversion of every chain, which test generation needs. In
 functional mode hold ``scan_en`` and ``test_mode`` at 0.
 
-The chain order of release 1.3 is new at both levels. The chains are stitched again on the new placement and once more
+The chain order of release 1.3 was new at both levels, and release 1.4's top is stitched again on its own placement, so
+its chain order differs from 1.3's too; the bank's is 1.3's. The chains are stitched again on the new placement and once more
 by clock leaf after the new trees, so the flops of each chain and their order differ from 1.2's, and its inversion
 may too. Test patterns made for 1.2 do not apply. The ports and the number of chains are those of 1.2.
 
@@ -361,7 +363,7 @@ Spare cells). Each bank copy has nine clusters of 34 cells, and the top has one 
 its five units. The tables give each cluster's centre, the median of its cells' centres, in the level's own
 coordinates, and the extent of its cells' origins. A bank's lower-row copies are mirrored (MX), so their clusters
 lie mirrored too. The figures come from ``make spares-lsq_bank`` and ``make spares-lsq_top`` on the release 1.3
-layouts.
+layouts for the bank and on the release 1.4 layout for the top.
 
 .. list-table:: Bank clusters (each holds 4 sdff, 2 each of nand2, nor2, and2, or2, xor2, aoi21, aoi22, oai21,
    oai22, ao22, inv2, inv4, buf2 and buf4, and 2 tielo)
@@ -420,33 +422,33 @@ layouts.
      - Flop clock
    * - steer
      - ``u_steer``
-     - 30.81
-     - 112.45
-     - 4.5 x 2.7
+     - 30.70
+     - 126.22
+     - 4.4 x 2.7
      - ``core_clk``
    * - return
      - ``u_return``
-     - 109.35
-     - 110.56
-     - 5.5 x 3.0
+     - 118.53
+     - 110.03
+     - 5.2 x 3.2
      - ``core_clk``
    * - fence_tracker
      - ``u_fence_tracker``
-     - 126.95
-     - 126.50
-     - 5.5 x 3.5
+     - 136.24
+     - 126.22
+     - 5.1 x 3.2
      - ``core_clk``
    * - ring_node
      - ``u_ring_node``
-     - 210.01
-     - 105.44
-     - 4.9 x 3.2
+     - 208.84
+     - 105.17
+     - 4.5 x 2.7
      - ``ring_clk`` (ring node clock mux)
    * - drain_seq
      - ``u_drain_seq``
-     - 264.55
+     - 269.30
      - 112.45
-     - 5.8 x 3.5
+     - 5.3 x 3.5
      - ``core_clk``
 
 An ECO that uses spares works on the final database of its level. It picks spares of the nearest cluster, clears
@@ -465,7 +467,7 @@ taken out of the level's spare settings, so that the check describes what is lef
 
 Release 1.3 is a new layout, so its spares are placed afresh at both levels and none is in use. The 22 spares of the 1.1
 top that ECO 1 used belong to release 1.2, whose layout still holds them (Inshore-LSQ plan, ECO 1). In 1.3 the ECO's
-logic comes from the RTL, and the top again holds all 330 spares (1.08% of its cells), 66 in each cluster. Each bank
+logic comes from the RTL, and the top again holds all 330 spares (1.12% of its cells in 1.4), 66 in each cluster. Each bank
 copy holds its 306 (0.94%).
 
 Hand-off views
@@ -475,8 +477,8 @@ Hand-off views
 source, the stage, the commit and the corners. The bank's folder also holds the macro-set script, the register file's
 views that it writes, and the rebank note (doc/rebank.rst).
 
-Release 1.3 delivers ``lsq_bank`` in ``build/handoff/lsq_bank/`` and ``lsq_top`` in ``build/handoff/lsq_top/``. Both
-are new layouts, so every file of both folders replaces its 1.2 version. ``make handoff`` also runs the footprint
+Release 1.4 delivers ``lsq_bank`` in ``build/handoff/lsq_bank/`` and ``lsq_top`` in ``build/handoff/lsq_top/``. The
+top is a new layout, so every file of its folder replaces the 1.3 version; the bank's files are 1.3's layout. ``make handoff`` also runs the footprint
 checks of both levels, and fails if a pin, the outline or a macro place differs from 1.2's.
 
 .. list-table::
@@ -515,8 +517,8 @@ pins on that layer and the M6 bands above. M8 is closed where the mesh straps li
 pins. The bank's LEF is the one the top is built on.
 
 The views are written in the functional mode and judged against the functional sign-off, port by port, at SS and FF
-(``make view-check-lsq_bank view-check-lsq_top``). In the release 1.3 run no port of either level's views was more than
-0.4 ps optimistic (the top's ``flush_rob_id[5]``, output hold at SS), and none more than 10.1 ps pessimistic (the top's
+(``make view-check-lsq_bank view-check-lsq_top``). In the release 1.4 run no port of either level's views was more than
+0.4 ps optimistic (the top's ``scan_out[61]``, output hold at SS), and none more than 11.7 ps pessimistic (the top's
 ``ring_out_ready`` at SS), so the chip can take them as they are, with no margin of its own at the block's ports. The
 check holds them at the SDC's drivers (BUFx4) and loads (10 fF); other drivers and loads rely on the tables' slopes,
 which were not compared.
@@ -543,6 +545,44 @@ their power is taken as 1.5 mW each for the IR analysis, and the block's slow an
 macro arcs inside their own. The paths from and into the macros (the bank's stage 4 and 5, and the store-data read
 for drains) and the IR figures above are estimates. In the GDS the macros are empty cells, so the chip's DRC and LVS
 of the block do not cover them. A real memory release needs its own views, after which the bank must be timed again.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 takes the place of 1.3 in the chip with no change to the floorplan, the outline, the pins or the bank.
+At the ports, a core reset of one cycle now empties the block as a longer one does, and a squash kills the ordering
+record of a release that the retire pointer has reached (doc/interface.rst, Resets and Flows that meet).
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Release 1.3
+     - Release 1.4
+   * - views of ``lsq_top`` (database, GDS, LEF, Liberty, netlists, SPEF)
+     - the 1.3 top
+     - laid out again; the LEF pins are 1.2's
+   * - views of ``lsq_bank``
+     - the 1.3 bank
+     - the same layout
+   * - ``core_clk`` insertion, SS and FF
+     - 312.8 and 215.1 ps
+     - 305.3 and 210.3 ps
+   * - ``ring_clk`` insertion, SS and FF
+     - 103.3 and 63.6 ps
+     - 92.0 and 56.2 ps
+   * - bank clock pins at SS
+     - 160.3 to 166.7 ps
+     - 162.4 to 165.2 ps
+   * - the top's scan chains
+     - 1,185 to 1,186 flops
+     - the same lengths, a new order
+   * - power at TT
+     - 127.6 mW
+     - 127.1 mW
+   * - static IR drop at the top
+     - 1.90%
+     - 1.25%
 
 Changes from release 1.2
 ------------------------
