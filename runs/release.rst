@@ -205,9 +205,11 @@ release run had written: the footprint checks passed at both levels against rele
 and the delivered parasitics equal sign-off's. The manifests name stage 7_power and read "commit 61ba730 with local
 changes to runs/signoff.csv", the record that the run wrote.
 
-The second drc draw with ``--seed 2`` was started at each level after the hand-off and had not finished when this
-record was written, so release 1.4 has only the release run's draw at the top (207 of 1,032 windows). The bank's
-layout is release 1.3's, whose seed 2 draw passed (runs/drc_windows.txt).
+A second drc draw ran at the top with ``--seed 2`` and its own ``--out`` after the hand-off (1,377 s): PASS, no marker
+judged, 207 windows, 122 of them in the release draw too, so 292 of the 1,032 windows are covered by the two draws.
+runs/drc_windows_1.4.txt lists the window centres of both draws (flow/checks/drc_windows.py). The bank's layout is
+release 1.3's, whose seed 2 draw passed (runs/drc_windows.txt); the bank's seed 2 draw on 1.4 had not finished when
+this record was written.
 
 CI's ``.ci/run`` on a clean clone of 61ba730 passed in 1,057 s with an empty HOME, beside the release run.
 
