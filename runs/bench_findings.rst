@@ -392,3 +392,59 @@ not changed.
 With the extended case the bench, coverage and mutant checks passed again at both levels
 (build/signoff/fold.LEVEL.bench.after, fold.LEVEL.coverage.after and fold.LEVEL.mutants.after), with the same coverage.
 Survivors 98 and 22 remain, for the reasons given above: neither changes a port of ``lsq_top``.
+
+A fault in the load hold's squash compare
+-----------------------------------------
+
+A one-line fault outside the sign-off's mutant draws passed every run of the bench at commit b2c58c0:
+
+.. code-block:: text
+
+   rtl/lsq_fence_tracker.sv, line 491, in the branch where the picked barrier and the squash lie in different laps
+   of the ROB IDs (entry_wrapped_pick != squash_wrapped)
+   as written: oldest_covered = squash_valid && !entry_spared_pick && entry_wrapped_pick;
+   the fault:  oldest_covered = squash_valid || !entry_spared_pick && entry_wrapped_pick;
+
+``oldest_covered`` takes the hold of the oldest barrier that holds loads away for the next cycle. The fault changes it
+in two kinds of cycle, and each shows at the load result ports of ``lsq_top``:
+
+* A squash whose slot lies in the next lap (below the pointer) while the barrier lies in the current one. The barrier
+  is older than every squashed slot and stays (the per-barrier kill compare is unchanged), but for one cycle its hold
+  goes, so a load between the barrier and the squashed slot that reaches the hold check in the cycle after the squash
+  misses instead of replaying. A barrier that the pointer has passed is not affected: it holds every load through
+  ``hold_all``.
+* A cycle without a squash, for a barrier in the next lap that the pointer has not passed, when the squash ID's port
+  register holds an ID at or above the pointer. The bench drives the idle ID field with random noise, so the random
+  runs can meet this, and none did; a case file can't set that noise.
+
+The new test is the second part of tests/cases/squash_reached_release.case (run ``cases``). The testbench is locked
+and replays only the case files that it lists, so the test is a second part of a listed case rather than a file of its
+own, as for bank mutant 97. With the pointer at 490, a fence r,r at slot 495 holds every load after it, the ROB
+squashes from slot 5 in cycle 176, and loads of slots 496 to 503 are presented on both load ports in cycles 175 to 178,
+each expected to replay. The first kind of cycle above is what it reaches; the second is left to the random runs.
+
+The fault was made by hand in a copy of the RTL and the bench built in Verilator with the sign-off's own options
+(build/exp/mut; the unchanged copy in build/exp/orig). On the faulty copy, all eleven other runs pass, run ``cases``
+passes with the case as it stood at b2c58c0, and with the second part it fails:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 4091 (3555.948 ns): res0 rob 500 miss (data 0000000000000000), expected replay
+   BENCH FAIL cycle 4091 (3555.948 ns): res1 rob 501 miss (data 0000000000000000), expected replay
+   BENCH FAIL cycle 4091 (3555.948 ns): tests/cases/squash_reached_release.case:38: expected res1 rob 501 hit 0
+                                        replay 1 data 0000000000000000, got valid 1 rob 501 hit 0 replay 0 ...
+   BENCH FAIL cycle 4091 (3555.948 ns): tests/cases/squash_reached_release.case:37: expected res0 rob 500 hit 0
+                                        replay 1 data 0000000000000000, got valid 1 rob 500 hit 0 replay 0 ...
+   BENCH FAIL: 4 errors
+
+A sweep of the squash over cycles 172 to 179 failed the faulty copy at cycles 174 to 177, each time on the two loads
+presented in the cycle after the squash, and passed the unchanged RTL at every cycle. With the squash at 172 or 173 the
+loads that follow it by one cycle are not presented, and at 178 and 179 none is left. In a first draft with the fence
+presented in cycle 170, five cycles before the first load, squashes at 174 and 175 did not fail the faulty copy; we did
+not trace which part of the hold covered those loads then. The committed case presents the fence in cycle 165, ten
+cycles before the first load. The RTL was not changed.
+
+With the second part, at commit 5e067f0 on this machine: ``make bench`` passed at both levels (build/signoff/lsq_bank.bench,
+15 of 15 bench items; build/signoff/lsq_top.bench, 16 of 16), ``make mutants-lsq_top`` passed with the draws of
+release 1.4, 29 of 30 and 20 of 20 (survivor 22 as above), and ``make coverage-lsq_top`` with 990 of 990 lines and 242
+of 242 branches.
