@@ -448,3 +448,9 @@ With the second part, at commit 5e067f0 on this machine: ``make bench`` passed a
 15 of 15 bench items; build/signoff/lsq_top.bench, 16 of 16), ``make mutants-lsq_top`` passed with the draws of
 release 1.4, 29 of 30 and 20 of 20 (survivor 22 as above), and ``make coverage-lsq_top`` with 990 of 990 lines and 242
 of 242 branches.
+
+On a clean clone of ad83ede with an empty HOME, ``.ci/run`` passed in 1,723 s. In the same clone ``make signoff``
+then gave SIGNOFF PASS at ``lsq_bank`` (29 passed, record 21 of 21) and ``lsq_top`` (30 passed, record 22 of 22),
+bench 15 of 15 and 16 of 16, gatesim 24 of 24 at each level on the synthesized and routed netlists with the new part,
+and every project check of the release passing (exit 0, 114 minutes). Both layouts are release 1.4's to the byte (DEF
+md5 47082e17 and 46375a3e).
